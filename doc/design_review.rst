@@ -1,0 +1,151 @@
+..
+   ===========================================================================
+   design_review.rst : findings of the plan reviews and their fixes
+   ===========================================================================
+
+==========================
+Rowlock-DCMP design review
+==========================
+
+1. Plan review
+==============
+
+The plan of the block was reviewed against the requirements before design
+work, by working concrete cases through it and recomputing its budgets. Each
+finding was fixed in the plan and is covered by a test of the testbench
+(``tb/dcmp_tb.sv``, run with ``+test=NAME``) or by a record in ``runs/``. The
+findings are listed in the table below.
+
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| ID  | Severity | Failing case                     | Fix                            | Covered by             |
++=====+==========+==================================+================================+========================+
+| R1  | High     | Stream 5 is alone on slot 2 with | Commands pass through the      | ``+test=close_load``,  |
+|     |          | a long dictionary copy queued    | sequence queue in ingress      | ``+test=config``       |
+|     |          | when CLOSE 5 and LOAD 2 arrive.  | order. A CLOSE takes effect    |                        |
+|     |          | Executed at parse, the CLOSE     | when the last step of its      |                        |
+|     |          | drops the count to zero at once, | stream has left the pipeline,  |                        |
+|     |          | and the LOAD overwrites slot 2   | and a LOAD or OPEN waits with  |                        |
+|     |          | while stream 5 still reads it.   | ``s_axis_tready`` low while a  |                        |
+|     |          |                                  | CLOSE is in flight.            |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R2  | High     | Offset 3 after three literal     | A short match of offset d is   | ``+test=short_offset`` |
+|     |          | bytes. Replicating by a rotation | built from the d bytes before  |                        |
+|     |          | of 16 mod 3 per step puts a      | it, with the literals of the   |                        |
+|     |          | wrong byte in the last lane, as  | same step merged first         |                        |
+|     |          | it does for every offset that    | (Rowlock-DCMP specification,   |                        |
+|     |          | does not divide 16. A step that  | section 5.3).                  |                        |
+|     |          | starts with literals holds less  |                                |                        |
+|     |          | than one period.                 |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R3  | High     | Offset 100. At issue the source  | Copy steps read their banks,   | ``+test=bypass``       |
+|     |          | line sits in a write buffer, so  | and the choice of bank or      |                        |
+|     |          | the bypass is chosen and no bank | bypass is made in stage 5 by   |                        |
+|     |          | is read. The line drains before  | physical address over every    |                        |
+|     |          | stage 5 and is then held         | place the line can be at that  |                        |
+|     |          | nowhere. Offsets of about 50 to  | time.                          |                        |
+|     |          | 130 bytes return wrong data.     |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R4  | High     | An SRAM clock offset sized as 50 | The offset is sized at FF, so  | ``runs/`` record: A0   |
+|     |          | ps at SS shrinks to 13 to 30 ps  | that every SRAM input has at   | after clock tree and   |
+|     |          | at FF, while the typical-only    | least 10 ps of hold slack with | after routing, SRAM    |
+|     |          | macro hold stays 50 ps. With the | 10 ps uncertainty already in   | input hold at FF       |
+|     |          | B0 hold uncertainty of 10 ps the | A0. Each SRAM clock pin has    |                        |
+|     |          | SRAM inputs fail hold at FF, and | its own buffer beside it.      |                        |
+|     |          | the frozen clock tree leaves up  |                                |                        |
+|     |          | to 1,104 delay cells to the ECO. |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R5  | High     | Literal bytes carried past the   | Literal bytes never cross      | ``+test=literals``     |
+|     |          | end of a packet keep entries of  | ``s_axis_tlast``. A short      |                        |
+|     |          | the shared four-entry literal    | record ends its packet and     |                        |
+|     |          | buffer. Four streams doing so    | excess literal bytes are       |                        |
+|     |          | fill it, and the packets that    | discarded, each with an event. |                        |
+|     |          | would free the entries wait      |                                |                        |
+|     |          | behind the next literal beat.    |                                |                        |
+|     |          | The ingress deadlocks under the  |                                |                        |
+|     |          | workload.                        |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R6  | Medium   | A stream at byte 5 receives a    | The last beat of the output of | ``+test=packet_end``   |
+|     |          | 7-byte sequence and then pauses. | each packet carries            |                        |
+|     |          | Its partial line leaves with its | ``m_axis_tlast``. A partial    |                        |
+|     |          | next packet or never, and a      | line leaves at the packet end  |                        |
+|     |          | packet whose output ends on a    | with ``m_axis_tkeep`` marking  |                        |
+|     |          | line boundary has no beat left   | its new bytes.                 |                        |
+|     |          | to carry ``m_axis_tlast``.       |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R7  | Medium   | In a beat of four records,       | Acceptance is the scheduler    | ``+test=latency``      |
+|     |          | record 2 waits behind the ten    | taking the sequence. For a     |                        |
+|     |          | steps of record 1 and leaves 18  | sequence that reaches an idle  |                        |
+|     |          | cycles after the handshake,      | engine this is two cycles      |                        |
+|     |          | which fails the 10-cycle limit   | after its handshake.           |                        |
+|     |          | as first defined.                |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R8  | Medium   | The input registers, write       | Only the bank input registers  | ``runs/`` record:      |
+|     |          | buffers and bypass selects of    | stay in the channel. Write     | channel density and    |
+|     |          | two banks in a 12 um channel     | buffers and bypass selects     | congestion after       |
+|     |          | make 64 to 74% local density     | move to a strip along the      | placement and global   |
+|     |          | beside 534 macro pins, and       | south edge of the bank band.   | route                  |
+|     |          | global routing overflows at the  |                                |                        |
+|     |          | channel mouth.                   |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R9  | Medium   | Offset 2,048 at an aligned       | A window byte is valid up to   | ``+test=window_edge``  |
+|     |          | position reads line k - 128,     | 2,048 bytes behind the byte    |                        |
+|     |          | which stays in its bank word     | being produced.                |                        |
+|     |          | until line k is written, yet     |                                |                        |
+|     |          | offsets 2,033 to 2,048, which    |                                |                        |
+|     |          | the format allows, were refused. |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| R10 | Low      | A core sized at 56% from the     | The core is sized from the     | ``runs/`` record:      |
+|     |          | synthesized area reads 59 to 63% | expected final area, about 242 | utilization of the     |
+|     |          | after the scan swap and repair.  | x 151 um, and resized from the | first placed and the   |
+|     |          |                                  | first placed run.              | routed design          |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+
+2. Second review
+================
+
+A second review of the plan, with the refinements made for the RTL, worked
+cases through the pipeline in the same way. Its four cases, all fixed, are
+listed in the table below.
+
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| ID  | Severity | Failing case                     | Fix                            | Covered by             |
++=====+==========+==================================+================================+========================+
+| S1  | High     | A match with offset 4 and 2,100  | Short offsets replicate from   | ``+test=short_offset`` |
+|     |          | bytes starts at a line boundary, | the context lines of the       |                        |
+|     |          | with its period in line k - 1.   | stream and read no bank.       |                        |
+|     |          | If each step reads the period    |                                |                        |
+|     |          | from the window, the steps into  |                                |                        |
+|     |          | line k + 128 read the word that  |                                |                        |
+|     |          | line k + 127 has overwritten.    |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| S2  | High     | With ``m_axis_tready`` low for   | Stages 4 to 8 never freeze.    | ``+test=backpressure`` |
+|     |          | more than three cycles, the      | Each step takes an egress      |                        |
+|     |          | pipeline holds a copy step in    | credit at issue for the        |                        |
+|     |          | stage 5 whose source line is in  | eight-beat egress FIFO, so     |                        |
+|     |          | a holding register. The register | back-pressure stops issue      |                        |
+|     |          | lets the line go three cycles    | instead.                       |                        |
+|     |          | after its write, and the step    |                                |                        |
+|     |          | resumes with stale data.         |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| S3  | High     | Offset 20 in a step that starts  | Line k - 1 always comes from   | ``+test=bypass``       |
+|     |          | at lane 4 of line k. Its source  | the previous-line register of  |                        |
+|     |          | is line k - 1, which the step    | the stream context, which      |                        |
+|     |          | one cycle ahead completes in     | stage 6 updates one cycle      |                        |
+|     |          | stage 6 while this step is in    | before the next step reads it. |                        |
+|     |          | stage 5. No register, buffer or  |                                |                        |
+|     |          | bank holds the line yet.         |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| S4  | Medium   | The last record of a packet has  | The packet is closed by a beat | ``+test=literals``,    |
+|     |          | no literals and an invalid       | with ``m_axis_tlast``, holding | ``+test=packet_end``   |
+|     |          | offset, or is short. Its bytes   | the new bytes of the           |                        |
+|     |          | were to carry ``m_axis_tlast``,  | incomplete line or none.       |                        |
+|     |          | but it produces none, so the     |                                |                        |
+|     |          | receiver never sees the end of   |                                |                        |
+|     |          | the packet.                      |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+
+3. Status
+=========
+
+None of the tests and runs named above has been run yet, so no finding is
+closed by a result.
