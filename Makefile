@@ -1,0 +1,101 @@
+# ============================================================================
+# Makefile : build targets of the dcmp block
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+BUILD       := build
+PNR_DIR     := $(BUILD)/flow
+NETLIST     := $(SYN_DIR)/dcmp.v
+SDC_FUNC    := constraints/func.sdc
+SDC_SHIFT   := constraints/shift.sdc
+SDC_FLOW    := constraints/flow.sdc
+SDC_FILES   := $(wildcard constraints/*.sdc)
+STAGES      := floorplan pdn scan_swap global_place scan_stitch detail_place
+
+export PNR_DIR   := $(abspath $(PNR_DIR))
+export NETLIST   := $(abspath $(NETLIST))
+export SDC_FUNC  := $(abspath $(SDC_FUNC))
+export SDC_SHIFT := $(abspath $(SDC_SHIFT))
+export SDC_FLOW  := $(abspath $(SDC_FLOW))
+
+.DEFAULT_GOAL := all
+.PHONY: all model sim signoff place report picture check_floorplan clean_pnr $(STAGES) FORCE
+
+all: report check_floorplan
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes. Each stage has
+# a stamp holding the hashes of its inputs, and the stamp is rewritten only
+# when one of them differs, so a rebuilt but identical database stops the
+# chain there.
+floorplan_inputs    := $(NETLIST) $(SDC_FILES)
+pdn_inputs          := $(PNR_DIR)/floorplan.odb
+scan_swap_inputs    := $(PNR_DIR)/pdn.odb
+global_place_inputs := $(PNR_DIR)/scan_swap.odb $(SDC_FILES)
+scan_stitch_inputs  := $(PNR_DIR)/global_place.odb $(SDC_FILES)
+detail_place_inputs := $(PNR_DIR)/scan_stitch.odb $(SDC_FILES)
+
+define stage_rules
+$(PNR_DIR)/$(1).stamp: $($(1)_inputs) flow/settings.tcl flow/$(1).tcl FORCE | $(PNR_DIR)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
+	@echo "layout: $(1)"
+	@test -n "$(PNR_BATCH)" || { echo "layout: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
+	@start=$$$$(date +%s); \
+	if ! $(PNR_BATCH) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1; then \
+	  tail -n 20 $(PNR_DIR)/$(1).log; exit 1; \
+	fi; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/$(1).time
+
+$(1): $(PNR_DIR)/$(1).odb
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+$(PNR_DIR)/placed.def: $(PNR_DIR)/detail_place.odb
+
+$(PNR_DIR):
+	mkdir -p $@
+
+place: $(PNR_DIR)/placed.def
+
+# ---------------------------------------------------------------------------
+# Reports and checks
+# ---------------------------------------------------------------------------
+
+$(PNR_DIR)/reports/placed_summary.txt: $(PNR_DIR)/detail_place.odb flow/report.tcl $(SDC_FILES)
+	@echo "layout: report"
+	@test -n "$(PNR_BATCH)" || { echo "layout: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
+	@$(PNR_BATCH) flow/report.tcl > $(PNR_DIR)/report.log 2>&1 || { tail -n 20 $(PNR_DIR)/report.log; exit 1; }
+	@cat $@
+
+report: $(PNR_DIR)/reports/placed_summary.txt
+
+picture: $(PNR_DIR)/placed.def
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(PNR_DIR)/placed.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+check_floorplan: $(PNR_DIR)/placed.def
+	CHECK_DEF=$(abspath $<) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+clean_pnr:
+	rm -rf $(PNR_DIR)
+
+# ---------------------------------------------------------------------------
+# Other levels
+# ---------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+sim signoff:
+	@echo "$@: no recipe yet" >&2
+	@exit 1

@@ -1,0 +1,48 @@
+# ============================================================================
+# detail_place.tcl : repair, legalization and placed DEF
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+
+open_stage scan_stitch
+read_constraints $::env(SDC_FLOW)
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 20
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Setup repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Setup repair leaves some nets over the slew limit, so the electrical
+# repair runs once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Macro and supply checks
+# ---------------------------------------------------------------------------
+
+global_connect
+check_macros detail_place
+check_supply_pins detail_place
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+
+write_def $pnr_dir/placed.def
+save_stage detail_place

@@ -1,0 +1,236 @@
+# ============================================================================
+# floorplan.tcl : core outline, bank band, regions, taps and pins
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design dcmp
+
+# ---------------------------------------------------------------------------
+# Core size
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site_name] ne "NULL"} {
+    set site [$lib findSite $site_name]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set ram        [[ord::get_db] findMaster $ram_master]
+set ram_width  [expr {double([$ram getWidth]) / $dbu}]
+set ram_height [expr {double([$ram getHeight]) / $dbu}]
+set band_width [expr {$bank_count * $ram_width + $bank_count / 2 * $channel_width}]
+
+set core_area   [expr {($cell_area * (1.0 + $expected_growth) + $macro_area) / $core_utilization}]
+set core_width  [expr {sqrt($core_area * $core_aspect)}]
+set core_width  [expr {max($core_width, $band_width + 2 * $min_side_width)}]
+set core_height [expr {$core_area / $core_width}]
+
+# The height is kept to whole groups of eight rows (2.16 um). The banks are
+# snapped so that their M4 pins sit on tracks of 48 nm pitch, and only then
+# does a bank whose top is flush with the core also start on that grid.
+set step        [expr {4 * $site_width}]
+set core_width  [expr {ceil($core_width / $step) * $step}]
+set row_group   [expr {8 * $row_height}]
+set core_height [expr {ceil($core_height / $row_group) * $row_group}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+
+initialize_floorplan \
+  -site $site_name \
+  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+read_constraints $::env(SDC_FUNC)
+check_endpoints floorplan
+
+# ---------------------------------------------------------------------------
+# Bank band
+# ---------------------------------------------------------------------------
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $ram_master} {
+    continue
+  }
+  if {![regexp $bank_index_regexp [$inst getName] -> index]} {
+    error "floorplan: no bank index in [$inst getName]"
+  }
+  lappend banks [list $index $inst]
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != $bank_count} {
+  error "floorplan: found [llength $banks] banks of $ram_master, expected $bank_count"
+}
+set indices [lmap entry $banks {lindex $entry 0}]
+for {set index 0} {$index < $bank_count} {incr index} {
+  if {[lindex $indices $index] != $index} {
+    error "floorplan: bank indices are $indices, expected 0 to [expr {$bank_count - 1}]"
+  }
+}
+
+set band_llx [expr {$core_llx + floor(($core_width - $band_width) / 2 / $step) * $step}]
+set band_lly [expr {$core_ury - $ram_height}]
+set pair_pitch [expr {2 * $ram_width + $channel_width}]
+
+# Even banks are mirrored so that the pins of both banks in a pair face
+# the channel between them.
+set channels {}
+foreach entry $banks {
+  lassign $entry index inst
+  set pair [expr {$index / 2}]
+  set x [expr {$band_llx + $pair * $pair_pitch}]
+  if {$index % 2 == 0} {
+    set orientation MY
+    lappend channels [list $pair [expr {$x + $ram_width}] [expr {$x + $ram_width + $channel_width}]]
+  } else {
+    set x [expr {$x + $ram_width + $channel_width}]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $band_lly] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Channel fences and buffer strip
+# ---------------------------------------------------------------------------
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Only the input registers of a pair's two banks may stand in its channel,
+# because about 530 nets cross each channel mouth. Their fence covers the
+# lower part of the channel only, since they also feed the bypass below the
+# band while the SRAM's own inputs have setup slack to spare. The upper part
+# is an exclusive region without members, which keeps every cell out but
+# its taps. A hard blockage there would cover the taps, and a soft one lets
+# repair buffers in.
+foreach channel $channels {
+  lassign $channel pair left right
+  set region [odb::dbRegion_create $block channel_$pair]
+  odb::dbBox_create $region [to_dbu [expr {$left + $macro_halo}]] [to_dbu $band_lly] \
+    [to_dbu [expr {$right - $macro_halo}]] [to_dbu [expr {$band_lly + $channel_fence_height}]]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region channel_$pair]
+  set members 0
+  foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set ram_name [[lindex [lindex $banks $index] 1] getName]
+    set prefix [string range $ram_name 0 [string last . $ram_name]]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first $prefix $name] == 0 && $name ne $ram_name} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no input registers found for channel $pair"
+  }
+  puts "floorplan: channel $pair holds $members cells"
+
+  set keepout [odb::dbRegion_create $block keepout_$pair]
+  odb::dbBox_create $keepout [to_dbu [expr {$left + $macro_halo}]] [to_dbu [expr {$band_lly + $channel_fence_height}]] \
+    [to_dbu [expr {$right - $macro_halo}]] [to_dbu $core_ury]
+  $keepout setRegionType EXCLUSIVE
+  odb::dbGroup_create $keepout keepout_$pair
+}
+
+set strip_cells {}
+set strip_area 0.0
+foreach inst [$block getInsts] {
+  foreach pattern $strip_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set master [$inst getMaster]
+      lappend strip_cells $inst
+      set strip_area [expr {$strip_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      break
+    }
+  }
+}
+if {[llength $strip_cells] == 0} {
+  error "floorplan: strip patterns $strip_patterns match no cell"
+}
+set strip_height [expr {ceil($strip_area * (1.0 + $expected_growth) / $strip_density / $band_width / $row_height) * $row_height}]
+set strip_ury [expr {$band_lly - $macro_halo}]
+set strip_lly [expr {$strip_ury - $strip_height}]
+
+set region [odb::dbRegion_create $block buffer_strip]
+odb::dbBox_create $region [to_dbu $band_llx] [to_dbu $strip_lly] \
+  [to_dbu [expr {$band_llx + $band_width}]] [to_dbu $strip_ury]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region buffer_strip]
+foreach inst $strip_cells {
+  $group addInst $inst
+}
+puts [format "floorplan: strip of %d cells, %.0f um2, %.2f um high" \
+  [llength $strip_cells] $strip_area $strip_height]
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set south_left  [expr {($core_urx + $core_margin) / 2 - $south_span / 2}]
+set south_right [expr {$south_left + $south_span}]
+set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
+set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:$south_left-$south_right
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 5
+
+# ---------------------------------------------------------------------------
+# Macro legality
+# ---------------------------------------------------------------------------
+
+check_macros floorplan
+set core [$block getCoreArea]
+foreach entry $banks {
+  set inst [lindex $entry 1]
+  if {[[$inst getBBox] yMax] != [$core yMax]} {
+    error "floorplan: [$inst getName] is not flush with the north edge of the core"
+  }
+}
+
+save_stage floorplan
