@@ -1,0 +1,112 @@
+# ============================================================================
+# tools.mk : tool commands, synthesis and equivalence rules
+# ============================================================================
+
+SYN ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQ  ?= eqcheck
+
+PNR_BATCH ?= $(PNR) -no_splash -exit
+
+BUILD   ?= build
+SYN_DIR ?= $(BUILD)/syn
+LIB_DIR ?= $(SYN_DIR)/lib
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+ASAP7_LIB  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_GROUPS = AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SEQ_%_nldm_220123 SIMPLE_%_nldm_211120
+
+# Plain copies of the kit's Liberty, one folder per corner. LVT gives every
+# flip-flop and clock gate, and SLVT adds only combinational cells.
+lib_names = $(foreach group,$(1),asap7sc7p5t_$(subst %,$(2),$(group)).lib)
+SLVT_GROUPS = $(filter-out SEQ_%,$(LIB_GROUPS))
+LIB_SS    = $(addprefix $(LIB_DIR)/ss/,$(call lib_names,$(LIB_GROUPS),LVT_SS) $(call lib_names,$(SLVT_GROUPS),SLVT_SS) fakeram_256x128.lib)
+LIB_FF    = $(addprefix $(LIB_DIR)/ff/,$(call lib_names,$(LIB_GROUPS),LVT_FF) $(call lib_names,$(SLVT_GROUPS),SLVT_FF) fakeram_256x128.lib)
+
+define copy_lib
+mkdir -p $(@D)
+if [ -f $(ASAP7_LIB)/$*.lib.gz ]; then zcat $(ASAP7_LIB)/$*.lib.gz > $@; else cp $(ASAP7_LIB)/$*.lib $@; fi
+endef
+
+$(LIB_DIR)/ss/%.lib:
+	$(copy_lib)
+
+$(LIB_DIR)/ff/%.lib:
+	$(copy_lib)
+
+libs: $(LIB_SS) $(LIB_FF)
+
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LEFS      = $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+RTL_FILES   ?= $(wildcard rtl/*.sv)
+SYN_SDC     ?= constraints/flow.sdc
+SYN_THREADS ?= 4
+
+# The constraints source sign-off's helper, which synthesis reads only from a
+# folder that it is given.
+SIGNOFF_DIR ?= $(realpath $(dir $(realpath $(shell command -v signoff)))..)
+
+syn: $(SYN_DIR)/dcmp.v
+
+$(SYN_DIR)/dcmp.v: tools/syn.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(LIB_SS)
+	rm -rf $(SYN_DIR)/stages
+	mkdir -p $(SYN_DIR)
+	SYN_DIR=$(SYN_DIR) SYN_RTL="$(RTL_FILES)" SYN_SDC=$(SYN_SDC) SYN_SDC_DIR=$(SIGNOFF_DIR) \
+	SYN_LIBS="$(filter-out %/fakeram_256x128.lib,$(LIB_SS))" SYN_MACRO_LIB=$(filter %/fakeram_256x128.lib,$(LIB_SS)) \
+	SYN_LEFS="$(LEFS)" SYN_THREADS=$(SYN_THREADS) $(SYN) tools/syn.tcl > $(SYN_DIR)/syn.log 2>&1 \
+	  || { tail -n 40 $(SYN_DIR)/syn.log; exit 1; }
+	if grep '\[SDC-002\] [^ ]*\.sdc:' $(SYN_DIR)/syn.log; then rm -f $@; exit 1; fi
+	grep -h "FLOW-040" $(SYN_DIR)/syn.log
+	cat $(SYN_DIR)/counts.rpt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQ_NETLIST ?= $(SYN_DIR)/dcmp.v
+EQ_STAGES  ?= $(SYN_DIR)/stages
+EQ_DIR     ?= $(SYN_DIR)/eq
+EQ_WALL_S  ?= 3600
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the resolved folder with its inputs in in/.
+eqcheck: $(EQ_NETLIST) $(LIB_SS)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYN) ref --top dcmp $(addprefix --lib ,$(LIB_SS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { cat $(EQ_DIR)/ref.log; exit 1; }
+	sed -e '/^module dcmp\>/,/);/{s/\<scan_out\>[[:space:]]*,//;s/,[[:space:]]*\<scan_out\>//}' \
+	    -e 's/^\([[:space:]]*\)output\([[:space:]].*\)\<scan_out\>;/\1wire\2scan_out;/' \
+	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	if grep -q 'output.*\<scan_out\>' $(EQ_DIR)/in/net.v; then \
+	  echo "eqcheck: scan_out is still an output of $(EQ_DIR)/in/net.v" >&2; exit 1; fi
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dcmp'"; \
+	  echo "verilog_design2_top: 'dcmp'"; \
+	  echo "liberty_files: [$(foreach lib,$(realpath $(LIB_SS)),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	} > $(EQ_DIR)/job.yaml
+	cd -P $(EQ_DIR) && $(EQ) --config job.yaml > eq.log 2>&1; status=$$?; \
+	  tail -n 3 eq.log; exit $$status
+
+.PHONY: libs syn eqcheck
