@@ -331,9 +331,11 @@ Code    Name              Cause
 7. Reset
 ========
 
-``rst_n`` is asynchronous at the port and passes a two-stage synchronizer.
-All other logic is reset synchronously from its output, so the block leaves
-reset on the second rising edge of ``clk`` after ``rst_n`` rises. While the
+``rst_n`` is asynchronous at the port. It clears a two-stage synchronizer at
+once, and the synchronizer's output passes one more register before it
+resets all other logic synchronously. The block therefore leaves reset on the
+third rising edge of ``clk`` after ``rst_n`` rises, and ``s_axis_tready`` is
+high in the cycle that follows that edge. While the
 synchronized reset is asserted, ``s_axis_tready``, ``m_axis_tvalid`` and
 ``evt_valid`` are low, so no transfer takes place. Reset clears the slot
 table and every stream context, so dictionaries must be loaded again. Beats

@@ -1,5 +1,5 @@
 // ============================================================================
-// dcmp_sync.sv : two-stage reset synchronizer
+// dcmp_sync.sv : reset synchronizer and release register
 // ============================================================================
 
 module dcmp_sync (
@@ -10,7 +10,9 @@ module dcmp_sync (
 );
 
   logic [1:0] stage_q;
+  logic       release_q;
 
+  // Two-stage synchronizer, asserted asynchronously
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_q <= 2'b00;
@@ -19,8 +21,14 @@ module dcmp_sync (
     end
   end
 
-  // The first stage lets the ingress ready flop rise with the release edge
-  assign reset_early_n = stage_q[0];
-  assign reset_n       = stage_q[1];
+  // Release register for the block's synchronous reset. The ingress ready
+  // flop takes the synchronizer output one cycle ahead of the rest, so that
+  // it rises with the edge on which the block leaves reset.
+  always_ff @(posedge clk) begin
+    release_q <= stage_q[1];
+  end
+
+  assign reset_early_n = stage_q[1];
+  assign reset_n       = release_q;
 
 endmodule

@@ -112,7 +112,9 @@ module dcmp_tb;
   int          gap_percent = 0;
   longint      handshake_cycle[int];
 
-  // Reset sequencing, counted in sampled edges
+  // Reset sequencing, counted in sampled edges. The block leaves reset on
+  // the third rising edge after rst_n rises.
+  localparam int RELEASE_EDGES = 3;
   int          reset_request = 0;
   int          reset_hold = 8;
   int          low_edges = 0;
@@ -223,7 +225,7 @@ module dcmp_tb;
     end
 
     // Nothing transfers while the synchronized reset is asserted
-    quiet = (!rst_n && low_edges >= 4) || (rst_n && high_edges >= 1 && high_edges <= 2);
+    quiet = (!rst_n && low_edges >= 4) || (rst_n && high_edges >= 1 && high_edges <= RELEASE_EDGES);
     if (quiet && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || evt_valid !== 1'b0)) begin
       fail($sformatf("port active during reset: s_axis_tready %b m_axis_tvalid %b evt_valid %b",
                      s_axis_tready, m_axis_tvalid, evt_valid));
@@ -250,7 +252,7 @@ module dcmp_tb;
       tx_busy = 0;
       last_progress = cycle;
     end
-    if (rst_n && high_edges == 3 && check_first_beat) begin
+    if (rst_n && high_edges == RELEASE_EDGES + 1 && check_first_beat) begin
       check_first_beat = 0;
       first_beats++;
       if (!(s_axis_tvalid && s_axis_tready === 1'b1)) begin
@@ -260,7 +262,7 @@ module dcmp_tb;
   endfunction
 
   function automatic void drive_ingress();
-    bit allowed = rst_n && high_edges >= 2 && reset_request == 0 && reset_hold == 0;
+    bit allowed = rst_n && high_edges >= RELEASE_EDGES && reset_request == 0 && reset_hold == 0;
 
     if (allowed && !tx_busy && tx_queue.size() != 0) begin
       if (check_first_beat || !pattern.chance(gap_percent)) begin
@@ -317,7 +319,7 @@ module dcmp_tb;
   // --------------------------------------------------------------------------
 
   function automatic void egress_edge();
-    bit enabled = rst_n && high_edges >= 3;
+    bit enabled = rst_n && high_edges >= RELEASE_EDGES + 1;
 
     // A waiting beat stays valid and unchanged
     if (enabled && last_valid && !last_ready) begin
