@@ -38,7 +38,12 @@ $(LIB_DIR)/ss/%.lib:
 $(LIB_DIR)/ff/%.lib:
 	$(copy_lib)
 
-libs: $(LIB_SS) $(LIB_FF)
+# Layout repair may also size flip-flops to SLVT, so checks of a layout
+# netlist read every group in both flavours.
+LIB_SS_ALL = $(LIB_SS) $(LIB_DIR)/ss/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+LIB_FF_ALL = $(LIB_FF) $(LIB_DIR)/ff/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+
+libs: $(LIB_SS_ALL) $(LIB_FF_ALL)
 
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LEFS      = $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -80,14 +85,13 @@ EQ_WALL_S  ?= 3600
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the resolved folder with its inputs in in/.
-eqcheck: $(EQ_NETLIST) $(LIB_SS)
+eqcheck: $(EQ_NETLIST) $(LIB_SS_ALL)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYN) ref --top dcmp $(addprefix --lib ,$(LIB_SS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { cat $(EQ_DIR)/ref.log; exit 1; }
-	sed -e '/^module dcmp\>/,/);/{s/\<scan_out\>[[:space:]]*,//;s/,[[:space:]]*\<scan_out\>//}' \
-	    -e 's/^\([[:space:]]*\)output\([[:space:]].*\)\<scan_out\>;/\1wire\2scan_out;/' \
+	perl -0pe 's/(module dcmp\s*\([^;]*?),\s*scan_out(\s*\))/$$1$$2/s; s/(module dcmp\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/^(\s*)output(\s.*)\bscan_out;/$$1wire$$2scan_out;/m' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	if grep -q 'output.*\<scan_out\>' $(EQ_DIR)/in/net.v; then \
 	  echo "eqcheck: scan_out is still an output of $(EQ_DIR)/in/net.v" >&2; exit 1; fi
@@ -97,7 +101,7 @@ eqcheck: $(EQ_NETLIST) $(LIB_SS)
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'dcmp'"; \
 	  echo "verilog_design2_top: 'dcmp'"; \
-	  echo "liberty_files: [$(foreach lib,$(realpath $(LIB_SS)),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "liberty_files: [$(foreach lib,$(realpath $(LIB_SS_ALL)),'$(lib)',)]" | sed 's/,]/]/'; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -110,3 +114,31 @@ eqcheck: $(EQ_NETLIST) $(LIB_SS)
 	  tail -n 3 eq.log; exit $$status
 
 .PHONY: libs syn eqcheck
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_DIR   ?= $(BUILD)/sim
+SIM_CELLS  = $(SIM_DIR)/cells_seq_lvt.v
+
+# The kit ships its sequential models in RVT only. A run-time copy renamed to
+# LVT gives the clock gate cell that the RTL instantiates.
+$(SIM_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# Every run of design.json's bench, four-state, at the functional period
+sim: $(SIM_CELLS)
+	@files=$$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
+	  $(SIM) sim --timescale 1ns/1ps -nospecify -v $(SIM_CELLS) $$files --top dcmp_tb $$args +period_ns=0.833 \
+	    > $(SIM_DIR)/$$name.log 2>&1; \
+	  last=$$(tail -n 1 $(SIM_DIR)/$$name.log); \
+	  echo "sim $$name: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+.PHONY: sim
