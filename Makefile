@@ -96,6 +96,22 @@ clean_pnr:
 model:
 	$(MAKE) -C model
 
-sim signoff:
-	@echo "$@: no recipe yet" >&2
-	@exit 1
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/dcmp.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+ci: ci_function place eqcheck_placed ci_early check_floorplan
+
+ci_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+eqcheck_placed: $(PNR_DIR)/placed.def
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/placed.v EQ_DIR=$(PNR_DIR)/eq
+
+ci_early: $(PNR_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/ci_early
+
+.PHONY: ci ci_function eqcheck_placed ci_early

@@ -45,4 +45,5 @@ foreach net_name {VDD VSS} {
 }
 
 write_def $pnr_dir/placed.def
+write_verilog $pnr_dir/placed.v
 save_stage detail_place

@@ -91,7 +91,7 @@ set m9_strap              {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
 
 set scan_chain_count      8
 set scan_flop_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set reset_sync_pattern    {u_sync.*}
+set reset_sync_pattern    {u_sync.stage_q*}
 set scan_en_buffer        BUFx4_ASAP7_75t_L
 set scan_en_cluster       24
 
