@@ -1,0 +1,20 @@
+..
+   ===========================================================================
+   README.rst : table of the flow and sign-off runs of dcmp
+   ===========================================================================
+
+=================
+Rowlock-DCMP runs
+=================
+
+Each run that decided something has a record in this folder. The table below
+lists every run, newest last. Times are in ps, areas in um2, and a dash marks
+a figure that the stage reached does not give.
+
+====  ===================  ==========  =======  ========  =======  ========  =====  ==========================
+Run   Stage reached        WNS (SS)    TNS      Hold      Overflow DRC       Area   Record
+====  ===================  ==========  =======  ========  =======  ========  =====  ==========================
+r01   Synthesis            (estimate   --       --        --       --        7,545  ``r01_first_synthesis.rst``
+                           met, 11 ps)
+r02   Detailed placement   -174.7      -1185.3  +7.1      --       --        9,906  ``r02_first_placement.rst``
+====  ===================  ==========  =======  ========  =======  ========  =====  ==========================
