@@ -84,7 +84,10 @@ by ``s_axis_tid`` on its first beat. A configuration packet starts with a
 CFG beat. ``s_axis_tid`` of later beats in a packet is ignored. A packet's
 kind is that of its first beat. A CFG or DICT beat inside a data packet, a
 beat after the CFG beat of an OPEN or CLOSE, and a packet that starts with a
-DICT beat are each ignored with one event ``BAD_BEAT`` a beat.
+DICT beat are each ignored with one event ``BAD_BEAT`` a beat. The later
+beats of a packet that gives ``NOT_OPEN`` or ``BAD_CMD`` are discarded with
+no further event. A beat other than DICT inside a LOAD packet makes the LOAD
+malformed (section 4.5) and gives no event of its own.
 
 3.2 Sequence records
 --------------------
@@ -118,6 +121,12 @@ order. Each SEQ beat must be followed, before the next SEQ beat or the end of
 the packet, by the literal beats that carry the bytes its records need beyond
 those already sent. Literal bytes may be sent early, but never cross
 ``s_axis_tlast``.
+
+Early literal bytes are limited by the literal buffer of four beats. At most
+four LIT beats may hold bytes for records of a SEQ beat that has not yet been
+sent, counting a beat that also holds bytes of earlier records. The sender
+must keep to this limit, because a fifth such beat is never accepted and
+``s_axis_tready`` then stays low until reset.
 
 3.4 Configuration commands
 --------------------------
@@ -241,8 +250,19 @@ CLOSE      Stream open                         Stream closed, slot count - 1
 
 A refused command changes nothing, except that a LOAD into an unused slot
 that turns out malformed leaves the slot not loaded. A LOAD is malformed when
-its length exceeds 4,096 or its packet does not end with the 128th DICT beat.
-The beats of a refused or malformed LOAD packet are consumed and discarded.
+its length exceeds 4,096, when its packet holds a beat other than DICT, or
+when the packet does not end with the 128th DICT beat. The beats of a
+refused or malformed LOAD packet are consumed and discarded.
+
+A LOAD into a slot in use gives ``LOAD_IN_USE`` whatever its length and
+form. This event is queued at the CFG beat and does not wait for the DICT
+beats. ``LOAD_OK`` and ``LOAD_BAD``, for a length above 4,096 as well, are
+given after the packet's ``s_axis_tlast`` beat. An OPEN is checked in the
+order below, and the first check that fails gives the event:
+
+1. stream at or above ``NUM_STREAMS`` (``BAD_CMD``),
+2. stream already open (``OPEN_IS_OPEN``),
+3. slot not loaded (``OPEN_NO_DICT``).
 
 4.6 Requests that meet
 ----------------------
@@ -253,13 +273,17 @@ the table below.
 =============================================  ==============================
 Case                                           Outcome
 =============================================  ==============================
-Two reads and a write on one bank in a cycle   Reads first. The line waits in
-                                               the bank's write buffer. A full
-                                               buffer takes the bank and the
-                                               copy retries in the next
-                                               cycle. Data is unaffected.
-Read of a line still in a write buffer, or     The youngest copy of the line
-written in the last three cycles               is used. Data is unaffected.
+A copy's reads and a write-buffer drain on     The read goes first and the
+one bank in a cycle                            line waits in the write buffer.
+                                               A full buffer takes the bank,
+                                               and the copy retries in the
+                                               next cycle. Data is unaffected.
+Read of a line not yet written to its bank     The youngest copy is used, from
+(in the completed-line register, a write       the completed-line register,
+buffer or the bank input register)             then the write buffer (newer
+                                               entry first), then the bank
+                                               input register. Data is
+                                               unaffected.
 CLOSE then LOAD of the same slot               The LOAD waits with
                                                ``s_axis_tready`` low until
                                                the closed stream's last byte
@@ -294,9 +318,14 @@ records is accepted when it is taken, and its first beat leaves 6 cycles
 after that. The engine produces one beat a cycle while no two accesses share
 a bank, and at least 0.9 beats a cycle on the sustained workload.
 
-``s_axis_tready`` is low while the sequence queue (four entries) or the
-literal buffer (four beats) is full, while a LOAD or OPEN waits for a CLOSE,
-while dictionary data waits for room in a write buffer, and during reset.
+The ingress holds up to two accepted beats ahead of the parser, in the
+ingress register and a skid register. ``s_axis_tready`` is low during reset
+and while both hold a beat. This happens when the older beat waits, because
+the sequence queue (four entries) or the literal buffer (four beats) is
+full, because a LOAD or OPEN waits for a CLOSE, or because dictionary data
+waits for room in a write buffer. ``s_axis_tready`` can therefore stay high
+for one beat after such a wait begins. A beat offered while it is high is
+accepted and held, so the order and outcome of the beats do not change.
 
 6. Events
 =========
@@ -305,8 +334,19 @@ One event is given for every configuration command, every record with an
 invalid offset, every discarded data packet and every literal fault. An
 event is a one-cycle pulse of ``evt_valid`` with its fields. Events leave in
 ingress order of the beats that caused them, at most one a cycle. The codes
-are given by the table below. ``evt_tid`` is the packet's stream and
-``evt_slot`` the command's slot, or zero where the code has none.
+are given by the table below. ``evt_tid`` is the packet's stream.
+``evt_slot`` is the slot field of the CFG beat for ``LOAD_OK``,
+``LOAD_IN_USE``, ``LOAD_BAD``, ``OPEN_OK``, ``OPEN_IS_OPEN`` and
+``OPEN_NO_DICT``. It is zero for ``CLOSE_OK``, ``CLOSE_IDLE``, ``BAD_CMD``,
+``NOT_OPEN``, ``BAD_OFFSET``, ``LIT_SHORT``, ``LIT_EXCESS`` and
+``BAD_BEAT``.
+
+A ``BAD_BEAT`` is found when its beat is parsed, and a record's event when
+the scheduler takes the record, so within one data packet the order of a
+``BAD_BEAT`` against the packet's ``BAD_OFFSET``, ``LIT_SHORT`` and
+``LIT_EXCESS`` events is free. A CFG or DICT beat that arrives after a
+literal fault has ended the packet's execution still gives its
+``BAD_BEAT``. Every other pair of events leaves in ingress order.
 
 ======  ================  ===================================================
 Code    Name              Cause

@@ -48,9 +48,24 @@ headroom over the traffic at 1.2 GHz.
 The number of stream contexts is the RTL parameter ``NUM_STREAMS``, planned 8
 and allowed 4 to 8. It moves the cell count more than any other choice,
 because each context holds two lines of flip-flops and adds an input to the
-context multiplexer of stage 6. It is set after the first synthesis to come
-nearest 50,000 cells. The memory map keeps eight windows whatever its value,
-and the throughput does not depend on it.
+context select of stage 7. The memory map keeps eight windows whatever its
+value, and the throughput does not depend on it.
+
+Synthesis of the RTL at SS, with LVT cells and the SLVT twins of the
+combinational cells, gave the counts in the table below. In these runs the
+two stages of the reset synchronizer had no asynchronous clear, because the
+synthesis script bars the library's only flip-flop with one.
+
+===============  ==========  ==========  ============  ==========
+``NUM_STREAMS``  Cells       Registers   Clock gates   SLVT share
+===============  ==========  ==========  ============  ==========
+8                51,090      11,730      20            7.7%
+4                49,086      10,558      16            6.7%
+===============  ==========  ==========  ============  ==========
+
+The count at 8 lies 2.2% above the 50,000 cells planned and the count at 4
+lies 1.8% below it. The RTL is built at 8. The counts include 440 and 401
+buffers.
 
 2. Units
 ========
@@ -61,21 +76,25 @@ The block contains one module per unit, listed in the table below. The top
 =====================  ===================================================
 Module                 Contents
 =====================  ===================================================
-``dcmp_ingress``       Ingress register, beat parser, sequence queue (four
-                       entries), literal buffer (four beats of 256 bits)
+``dcmp_ingress``       Ingress register with a one-beat skid register,
+                       beat parser, sequence queue (four entries), literal
+                       buffer (four beats of 256 bits), dictionary beat
+                       register, literal run read
 ``dcmp_dict``          Slot table (loaded, length, open count), stream open
-                       table, configuration decisions in ingress order
-``dcmp_sched``         Record take, step split, source lines, bank
-                       requests and grant, credits, events
-``dcmp_align``         Bank and bypass select, per-lane source indices,
-                       rotation, replication and literal merge
-``dcmp_stage``         Stream contexts, line completion, write buffers,
-                       output line register
-``dcmp_egress``        Egress FIFO (eight beats), ``m_axis`` and event
-                       output registers
+                       table, command decisions, count of CLOSEs in flight
+``dcmp_sched``         Record take, offset check, stream positions, step
+                       split, bank requests and grant, write-buffer and
+                       egress credits, events
+``dcmp_align``         Lane masks and per-lane source indices, bank and
+                       bypass select, literal rotation, context merge
+``dcmp_stage``         Stream contexts, completed-line register, write
+                       buffers
+``dcmp_egress``        Output register, egress FIFO (eight beats), event
+                       output register
 ``dcmp_bank``          ``fakeram_256x128`` with its input register
 ``dcmp_clock_gate``    ICG cell with the test enable on ``scan_en``
-``dcmp_sync``          Two-stage synchronizer for ``rst_n``
+``dcmp_sync``          Two-stage synchronizer for ``rst_n`` and release
+                       register
 ``dcmp``               Top level, connections only
 =====================  ===================================================
 
@@ -89,41 +108,62 @@ sequence beat that starts it.
 =====  ============  =====================================================
 Cycle  Unit          Stage
 =====  ============  =====================================================
-0      ingress       Handshake, beat captured in the ingress register
-1      ingress       Parse into the sequence queue, literal buffer,
-                     configuration decision or dictionary write buffers
-2      sched         Issue: take a record or command, next step, source
-                     lines, one-hot bank requests, literal byte pick
-3      sched         Grant per bank, next copy state, bank input registers
-4      bank          SRAM access
-5      align         Bank data, select by physical address against the
-                     bypass into two line registers, per-lane indices,
-                     literal bytes pre-rotated
-6      align, stage  Rotate, replicate, merge literals, merge into the
-                     stream's context line
-7      stage         Output line register, completed line to its bank's
-                     write buffer
-8      egress        Egress FIFO head drives ``m_axis``
+0      ingress       Handshake, beat captured in the ingress register, or
+                     in the skid register while parse waits
+1      ingress       Parse: SEQ beat into the sequence queue, LIT beat
+                     into the literal buffer, CFG beat decided by
+                     ``dcmp_dict``, DICT beat into the dictionary register
+2      sched         Take: record or command into the record register,
+                     offset check, start position
+3      sched         Issue: next step, source lines, one-hot bank masks,
+                     literal pick, egress credit
+4      sched         Grant per bank, write-buffer credit, bank input
+                     registers
+5      bank, align   SRAM access, literal run read, lane masks and
+                     per-lane source indices
+6      align         Bank data or bypass by physical address into two line
+                     registers, literal rotation to the destination lanes
+7      align, stage  Context select, per-lane byte select and merge into
+                     the stream's context. Beat into the output register
+                     or the egress FIFO, completed line into its register
+8      egress        ``m_axis_tvalid`` high. Completed line into its
+                     bank's write buffer
 =====  ============  =====================================================
 
+Parse packs the valid records of a SEQ beat to the front of its queue entry
+and adds two sums to each, the offset less ``litlen`` and ``litlen`` plus
+``matlen``, so that the take can compare the stream position directly.
+Beside each entry the queue keeps whether its literal limit is closed, the
+limit as a byte count and a buffer pointer, whether a LIT beat with
+``s_axis_tlast`` closed it, and whether it ends its packet. The take checks
+the offset with three comparisons against the stream's 17-bit position,
+whose top bit is sticky and stands for any position past 65,535. It also
+reads the next record's literal count ahead for the trailing literals of
+section 5.1.
+
 A sequence that reaches an idle engine is taken in cycle 2 and its first beat
-is on ``m_axis`` in cycle 8, six cycles after the take. Steps issue back to
-back, with no bubble between the records of a packet or between packets of
-different streams.
+is on ``m_axis`` in cycle 8, six cycles after the take. The next record is
+taken in the cycle in which the last step of the record before it issues, so
+the records of a packet follow each other without a bubble. A packet whose
+last step carries ``m_axis_tlast`` needs no step of its own to end
+(section 5.7).
 
-Only the first three stages can wait. Issue stops when no egress credit is
-left or when a step needs literal bytes that have not arrived. Grant holds a
-copy for a cycle when a write buffer it needs is full, and the copy retries in
-the next cycle. Stages 4 to 8 never freeze, and the bank data and the bypass
-entries that a step needs are still in place when it reaches stage 5.
+Only parse, take, issue and grant can wait. Parse waits for room in the
+sequence queue, the literal buffer or the dictionary register, and a LOAD or
+OPEN waits for the CLOSEs in flight (section 5.8). Issue waits for an egress
+credit and for literal bytes that have not arrived. Grant holds a step for a
+cycle when a bank that it reads has a full write buffer, or when the line
+that it completes finds no write-buffer credit, and the step retries in the
+next cycle. Stages 5 to 8 never freeze, so the bank data and the bypass
+entries that a step needs are still in place when it reaches stage 6.
 
-Two loops set the timing. The grant loop (request masks, per-bank grant, copy
-state, bank input registers) closes in one cycle, because the requests are
-registered one-hot masks and both next copy states are computed ahead. The
-stage 6 loop runs from the context registers through the 8:1 context select,
-the 2:1 line select and the per-lane 32:1 byte select back to the context,
-because a short-offset step replicates the line that the step before it
-produced.
+Two loops set the timing. The grant loop runs from the step register through
+the per-bank grant to the commit of issue and the bank input registers. It
+closes in one cycle because the requests are registered one-hot masks and
+issue computes its next record state before the grant is known. The stage 7
+loop runs from the context registers through the 8:1 context select, the 2:1
+line select and the per-lane 32:1 byte select back to the context, because a
+short-offset step replicates the line that the step before it produced.
 
 4. Memory map
 =============
@@ -190,8 +230,21 @@ A step produces lanes ``a`` to ``b`` of one destination line of one stream,
 with ``a`` the output position modulo 16. It holds at most one match segment.
 Literal bytes can stand on either side of it: the leading literals of the
 current record before the match, and after a match that ends inside the line,
-the leading literals of the next record of the same packet. The next record's
-match starts in the following step. A step never crosses a packet boundary.
+leading literals of the next record of the same packet (trailing literals).
+The next record's match starts in a later step. A step never crosses a
+packet boundary.
+
+A step takes trailing literals only when all of the conditions below hold.
+It then takes as many of them as fit in the line.
+
+* The step holds no literal byte of its own record.
+* The current record is not known to end the packet.
+* The next record's literal run is at most 16 bytes, and every byte that the
+  step could take has arrived.
+* The next record lends all its literal bytes only when it has a match and
+  is not the last record of its SEQ beat. Otherwise it keeps one, so that a
+  record that could end the packet writes its own last literal byte and its
+  step can carry ``m_axis_tlast``.
 
 5.2 Copy sources
 ----------------
@@ -207,9 +260,9 @@ Offset        Source lines          Taken from
 32 and more   ``k - 2`` and older   Bank or bypass, two lines
 ============  ====================  ======================================
 
-The context previous line is written in stage 6 and already holds the
+The context previous line is written in stage 7 and already holds the
 output of the step one cycle ahead when the next step reads it in its own
-stage 6. An OPEN preloads the previous line with dictionary line 255 of its
+stage 7. An OPEN preloads the previous line with dictionary line 255 of its
 slot by a control step that reads bank 7, so that line 255 serves as the
 previous line of output line 0.
 
@@ -224,79 +277,120 @@ step's leading literals merged. In the step where the match starts at lane
 and lane ``j`` takes ``prev[16 - d + (j mod d)]``, which holds the same byte
 as the copy rule. Because the source is always in the context, a short-offset
 match of any length does not read a window line that the window has since
-overwritten. The 5-bit source index of each lane is computed in stage 5,
-which leaves stage 6 a 32:1 byte select per lane.
+overwritten. The 5-bit source index of each lane is computed in stage 5, with
+``(j - m) mod d`` taken from a table of 256 entries, which leaves stage 7 a
+32:1 byte select per lane.
 
 5.4 Bank and bypass
 -------------------
 
 A copy step with an offset of 16 or more reads the lines that section 5.2
-gives from their banks. The choice between bank data and bypass is made in
-stage 5 by physical address (bank and word), so the same bypass serves window
-lines and freshly loaded dictionary lines. For a read granted in cycle ``g``,
-the bank returns the line if its write was granted before ``g``. Otherwise the
-line is, at stage 5, in one of the places below, the youngest taking
-precedence:
+gives from their banks, and the OPEN step reads dictionary line 255 the same
+way. The choice between bank data and bypass is made in stage 6 by physical
+address (bank and word), so the same bypass serves window lines and freshly
+loaded dictionary lines. For a read granted in cycle ``g``, the macro is
+read in cycle ``g + 1`` and returns the line if its write was granted before
+``g``. Otherwise the line is, in cycle ``g + 2``, in one of the places below,
+the youngest taking precedence:
 
-1. the stage 7 output line register,
-2. a write buffer entry, the newest first,
+1. the completed-line register of stage 8,
+2. the bank's write buffer, the newer entry first,
 3. the bank input register (write granted in ``g + 1``).
 
-The context previous line covers line ``k - 1``, which is the only line of
-the same stream that the step in stage 6 can be completing at that time.
+No other holding register is needed. The context previous line covers line
+``k - 1``, which is the only line of the same stream that the step one cycle
+ahead can be completing.
 
 5.5 Write buffers
 -----------------
 
-Each bank has a write buffer of two lines, drained in order. Reads take the
-bank first, and a buffer drains in any cycle in which its bank is not read. A
-step that completes a line of bank ``b`` reserves a buffer entry at grant. If
-none is free, the step waits in grant and the buffer drains. Dictionary lines
-from the ingress (two per DICT beat, in two banks) reserve entries at parse,
-and the DICT beat waits with ``s_axis_tready`` low while none is free.
+Each bank has a write buffer of two lines, drained in order, and two
+credits. Reads take the bank first, and a buffer drains in any cycle in which
+its bank is not read. A full buffer takes its bank: a step that reads a bank
+whose buffer holds two lines waits in grant, and the buffer drains. A step
+that completes a line of bank ``b`` takes a credit of bank ``b`` at grant,
+or waits there if none is left, and the credit returns when the line drains.
+The credits count lines present and reserved, while a full buffer counts
+only lines present. A step that waits in grant requests no bank.
+
+A DICT beat carries two lines, for banks ``2p`` and ``2p + 1`` with ``p``
+the beat number modulo 4. It waits in the dictionary register until both
+banks have a credit, and the next DICT beat waits at parse. A dictionary
+line takes its credit ahead of a step's grant in the same cycle, and a
+buffer can take a completed line and a dictionary line in one cycle.
 
 5.6 Egress credits
 ------------------
 
-The egress FIFO holds eight beats. A step that will produce a beat takes a
-credit at issue, and the credit returns when the beat leaves on ``m_axis``.
-Back-pressure on ``m_axis_tready`` therefore stops issue and does not hold a
-step in flight.
+The egress FIFO holds eight beats and the output register one, which gives
+nine credits. Every data step takes a credit at issue. A step that leaves no
+beat returns it in stage 7, and a beat returns it through a register when it
+leaves on ``m_axis``. Back-pressure on ``m_axis_tready`` therefore stops
+issue and does not hold a step in flight.
 
 5.7 Packet end
 --------------
 
-Each stream keeps a mask of the lanes produced but not yet sent, and each
-packet a flag that it has produced a byte. A step whose record is known to be
-the packet's last, by the rule of the interface specification, section 4.3,
-carries ``m_axis_tlast`` itself. Otherwise an END control step closes the
+Each stream keeps a mask of the lanes produced but not yet sent. The end of
+a packet is a flag on its last SEQ entry. A separate END entry is queued only
+for a packet without a SEQ beat, for a packet in which an event entry
+follows the last SEQ entry, and for a packet whose ``s_axis_tlast`` beat is
+a beat of the wrong kind.
+
+The last step of a packet's last record carries ``m_axis_tlast`` when the
+record is known to be the packet's last, by the rule of the interface
+specification, section 4.3, and no literal byte of the packet is left.
+Otherwise the scheduler runs the packet end as an END step. It closes the
 packet with the incomplete line's new bytes, or with an empty beat, and
-``m_axis_tlast``. This also closes a packet whose last record is refused or
-short. A packet that produced no byte sends no beat.
+``m_axis_tlast``, and gives ``LIT_EXCESS`` when literal bytes are left. This
+also closes a packet whose last record is refused. A short record closes its
+packet in its own step. A packet that produced no byte sends no beat.
 
 5.8 Configuration and events
 ----------------------------
 
-Configuration is decided at parse by ``dcmp_dict`` in ingress order and
-travels through the sequence queue as a command entry. Its event and its
-effect on the stream context take place when the scheduler takes the entry.
-A CLOSE marks a close in flight until its entry leaves the pipeline, and a
-LOAD or OPEN waits at parse with ``s_axis_tready`` low while one is in flight.
-A data packet for a stream that is not open is discarded at parse with one
-event entry in the queue. Events thus leave from the scheduler in ingress
-order, one per cycle.
+Commands are decided at parse by ``dcmp_dict`` in ingress order, where the
+stream open table and the slot counts change, and enter the sequence queue
+as entries. An OPEN or CLOSE acts on the stream context when the scheduler
+takes its entry. An OPEN resets the stream position and issues the step that
+reads dictionary line 255 (section 5.2). A CLOSE passes the pipeline as a
+step without data.
+
+``dcmp_dict`` counts the accepted CLOSEs in flight, from parse until their
+step passes stage 7 behind every step of their stream. A LOAD or OPEN waits
+at parse while the count is not zero. It must be a count, because a flag set
+by two CLOSEs back to back is cleared when the first leaves (section 12.2,
+F1). An OPEN also waits while the dictionary register holds a line, so that
+the last line of a LOAD has reached its write buffer, where the bypass can
+see it.
+
+A LOAD is decided at its CFG beat. An accepted LOAD marks its slot not
+loaded at once, writes its DICT beats into the slot and queues its
+``LOAD_OK`` or ``LOAD_BAD`` entry at the packet's ``s_axis_tlast`` beat,
+where the slot becomes loaded if the LOAD was well formed. A refused LOAD
+queues ``LOAD_IN_USE`` at the CFG beat and writes nothing. A data packet for
+a stream that is not open, and a beat of the wrong kind, are queued as event
+entries. Events ride on steps and leave from the stage after the grant,
+through the event output register, one per cycle in queue order.
 
 5.9 Literals
 ------------
 
-The literal buffer is shared by all streams in ingress order. Each sequence
-queue entry has a literal limit, which closes when the next SEQ beat or the
-end of the packet arrives. A step that needs literal bytes waits at issue
-while its limit is open. A record that finds fewer bytes than its ``litlen``
-under a closed limit is short, and leftover bytes at the end of a packet are
-excess, both as the interface specification, section 4.4, defines them.
-Literal bytes do not cross ``s_axis_tlast``, and a packet's bytes cannot hold
-buffer entries that a later packet needs.
+The literal buffer is shared by all streams in ingress order. A LIT beat
+without a byte takes no entry. Each SEQ entry has a literal limit, which
+closes when the next SEQ beat or the end of the packet arrives. A step that
+needs literal bytes waits at issue, and takes fewer bytes than it wants only
+when waiting cannot bring more, as when its limit is closed or the buffer is
+full. A record that finds fewer bytes than its ``litlen`` under a closed
+limit is short, and leftover bytes at the end of a packet are excess, both
+as the interface specification, section 4.4, defines them. Literal bytes do
+not cross ``s_axis_tlast``, so a packet's bytes cannot hold buffer entries
+that a later packet needs. Within a packet, LIT beats sent ahead of the SEQ
+beat that takes their bytes can fill the buffer and stop parse until reset,
+which the interface specification, section 3.3, forbids.
+
+A step reads its literal bytes in stage 5 as a 16-byte run, from one entry,
+or from two adjacent entries when the first holds 32 bytes.
 
 6. Clocks and modes
 ===================
@@ -450,10 +544,9 @@ the whole 3%.
 The sustained workload runs eight streams, which send packets of 16 sequences
 in turn. Literal runs are 0 to 15 bytes and matches 16 to 160 bytes. Of the
 offsets, 10% are under 32 bytes, 60% from 32 bytes to 2 KB and 30% reach into
-the dictionary. One dictionary load is made every 64 packets. A dictionary
-offset needs the match to end before output byte 65,535, and a load needs a
-slot with no stream open, so the workload closes and reopens its streams to
-keep both possible. The workload run of the testbench prints
+the dictionary. One dictionary load is made every 64 packets, into a slot
+that no stream uses, and no stream reaches output byte 65,535, beyond which
+no offset reaches the dictionary. The workload run of the testbench prints
 ``FIGURE beats_per_kcycle N``, the egress bytes divided by 16 per 1,000
 cycles from the first to the last beat, which must be at least 900.
 
@@ -464,20 +557,22 @@ Because a step holds at most one match segment, each record costs at least the
 step in which its match ends. Unless the next record's literals fill the rest
 of that line, the step leaves lanes empty, and the workload cannot reach one
 beat per cycle even without any bank conflict. For this reason a step also
-carries the leading literals of the next record after its match.
+carries leading literals of the next record after its match, under the
+conditions of section 5.1.
 
 9.3 Estimate
 ------------
 
-The bound was estimated with a short Python model of the step rules. It draws
-random records with literal runs uniform over 0 to 15 bytes and matches
-uniform over 16 to 160 bytes, in packets of 16 records sent by eight streams
-in turn, each stream keeping its own output position. It cuts each packet's
-output into line-aligned steps by the rules of section 5.1, with and without
-trailing literals, and divides the bytes by 16 and by the number of steps. It
-leaves out write-buffer stalls, the dictionary loads and the OPEN and CLOSE
-control steps. The results are given by the table below, each for 320,000
-records. Three seeds agreed within 0.0003.
+The bound was estimated before the RTL with a short Python model of the step
+rules of the plan, whose trailing literals had none of the conditions of
+section 5.1. It draws random records with literal runs uniform over 0 to 15
+bytes and matches uniform over 16 to 160 bytes, in packets of 16 records
+sent by eight streams in turn, each stream keeping its own output position.
+It cuts each packet's output into line-aligned steps, with and without
+trailing literals, and divides the bytes by 16 and by the number of steps.
+It leaves out write-buffer stalls, the dictionary loads and the OPEN and
+CLOSE control steps. The results are given by the table below, each for
+320,000 records. Three seeds agreed within 0.0003.
 
 ===========================================  ==============  ==============
 Case                                         Without         With
@@ -490,12 +585,35 @@ Packets of 16, one closing step each         0.856           0.914
 
 Without trailing literals the step rules alone miss 0.9. With them, the
 estimate is 0.923 beats per cycle when the last record of each packet is known
-final, and 0.914 when each packet needs a closing step, which is 1.6% over
-the target at worst before bank effects. A packet of the workload takes about
-103 steps for about 1,528 bytes. Bank conflicts arise only when a write buffer
-is full, and the dictionary loads add two line writes per cycle for 128 cycles
-in about 6,600. Their cost is not estimated here and is measured by the
-workload run.
+final, and 0.914 when each packet needs a closing step. A packet of the
+workload takes about 103 steps for about 1,528 bytes. Bank conflicts arise
+only when a write buffer is full, and the dictionary loads add two line
+writes per cycle for 128 cycles in about 6,600. Their cost is not estimated
+here.
+
+9.4 Measured
+------------
+
+The workload run of the testbench on the RTL gave the figures in the table
+below, one run for each seed. The sign-off bench run on the RTL uses seed 1.
+
+========  ============================
+Seed      ``FIGURE beats_per_kcycle``
+========  ============================
+1         912
+2         913
+3         914
+4         917
+5         914
+6         915
+7         910
+8         917
+========  ============================
+
+Every seed meets the target of 900, the lowest by 1.1%. The measured rate
+lies close to the estimate with a closing step per packet, although it also
+pays for the narrower trailing rule of section 5.1, write-buffer stalls, the
+load and the OPEN steps. Their separate costs were not measured.
 
 10. Sizes and margins
 =====================
@@ -508,26 +626,44 @@ The main sizes are derived as given by the table below.
 ====================  ===========  ========================================
 Item                  Size         Derivation
 ====================  ===========  ========================================
-Sequence queue        4 entries    ``s_axis_tready`` comes from a flip-flop,
-                                   so two beats can arrive after the queue
-                                   reports full. Two more let the scheduler
-                                   take an entry while the next is parsed.
-Literal buffer        4 beats      Two beats of skid as above. The other
-                                   two hold 64 bytes, more than the 60
-                                   literal bytes of a four-record beat of
-                                   the workload.
-Write buffer          2 lines      An entry is held from grant (cycle 3) to
-                                   its drain (cycle 8 at the earliest), six
-                                   cycles. One stream completes a line in a
-                                   bank every 8 cycles, and a dictionary
-                                   load adds one every 4 cycles, held for
-                                   two. About 1.3 entries are in use on
-                                   average during a load (estimate).
-Egress FIFO           8 beats      A credit is out from issue in cycle 2
-                                   until its beat leaves in cycle 8, seven
-                                   cycles, or eight with a registered
-                                   return, so eight sustain one beat per
-                                   cycle with ``m_axis_tready`` high.
+Sequence queue        4 entries    An entry is held from parse until its
+                                   last record issues, and a SEQ entry also
+                                   until the next SEQ beat of its packet
+                                   closes its literal limit. One entry
+                                   executes while the next waits complete,
+                                   so the next record is taken without a
+                                   bubble. Two more hold the event, command
+                                   and END entries that can stand between
+                                   them. The skid register takes the beat
+                                   that arrives after parse stops, so no
+                                   entry is kept for it.
+Literal buffer        4 beats      Two beats hold 64 bytes, more than the
+                                   60 literal bytes of a four-record beat
+                                   of the workload. Two more let the next
+                                   beat's literals arrive while these are
+                                   read.
+Write buffer          2 lines      A credit is taken at grant (cycle 4) and
+                                   returns at the drain, in cycle 9 at the
+                                   earliest, so it is out for five cycles.
+                                   One stream completes a line in a given
+                                   bank every 8 cycles, which keeps about
+                                   0.6 of a credit in use, and a dictionary
+                                   load adds a line every 4 cycles, held
+                                   for about two. About 1.1 of the two
+                                   credits are in use on average during a
+                                   load (estimate).
+Egress FIFO           8 beats      A credit is taken at issue (cycle 3) and
+                                   returns through a register after its
+                                   beat leaves in cycle 8, so it can be
+                                   taken again in cycle 10. Seven credits
+                                   sustain one beat per cycle with
+                                   ``m_axis_tready`` high. The eight
+                                   entries and the output register give
+                                   nine, two more for gaps in
+                                   ``m_axis_tready``.
+CLOSE count           4 bits       An accepted CLOSE needs an open stream,
+                                   and an OPEN waits while any CLOSE is in
+                                   flight, so at most 8 are in flight.
 Window                2 KB         128 lines, 16 words in each bank. Eight
                                    windows and four 4 KB slots fill 32 KB.
 Latency               8 cycles     Section 3. Counted from the handshake,
@@ -539,21 +675,28 @@ Latency               8 cycles     Section 3. Counted from the handshake,
 10.2 Flip-flop count
 --------------------
 
-The main storage is estimated from the widths above, for eight streams, as
-given by the table below. About 10,000 flip-flops make about 1,250 per scan
-chain.
+The flip-flops of the synthesized netlist at eight streams (section 1.2) are
+grouped in the table below. The 11,730 make about 1,470 per scan chain.
 
 =========================  ===============  ===============================
-Storage                    Flip-flops       Derivation
+Storage                    Flip-flops       Content
 =========================  ===============  ===============================
-Ingress register           about 300        256 data, 32 keep, control
-Sequence queue             about 850        4 x 4 records of 48 bits
-Literal buffer             about 1,050      4 x 256, counts
-Stream contexts            about 2,400      8 x (2 lines, mask, position)
+Ingress and skid register  591              2 x 294, valid and ready
+Sequence queue             1,318            4 x 314, limits and pointers
+Literal buffer             1,062            4 x 256, counts and pointers
+Dictionary register        266              256 data, bank pair and word
+Parser state and tables    123              packet state, slot and stream
+                                            tables, CLOSE count
+Scheduler                  539              record, step and grant
+                                            registers, 8 x 17 positions,
+                                            credits
+Stream contexts            2,176            8 x (2 x 128 + 16)
 Bank input registers       1,104            8 x 138
-Write buffers              2,176            8 x 2 x (128 + 8)
-Stage 5 to 7 registers     about 700        source lines, lanes, output
-Egress FIFO                about 1,200      8 x (128 + 16 + 4)
+Write buffers              2,192            8 x (2 x 136 + 2)
+Stage 5 to 8 registers     1,004            masks, indices, source and
+                                            literal lines, completed line
+Egress                     1,352            9 x 148, pointers, events
+Reset synchronizer         3                two stages, release register
 =========================  ===============  ===============================
 
 10.3 SRAM clock offset
@@ -584,7 +727,7 @@ routing must show the hold slack at the SRAM inputs at FF. Setup into the
 SRAM keeps more than 500 ps of slack at SS (833 ps less the offset, 25 ps
 uncertainty, 50 ps setup and about 70 ps clock to Q). The read path gains the
 offset. The bank data arrives about 175 ps after the main clock edge at SS
-and leaves about 600 ps for the bank select and bypass of stage 5.
+and leaves about 600 ps for the bank select and bypass of stage 6.
 
 10.4 Port budgets
 -----------------
@@ -663,14 +806,122 @@ Run                 Content
 ``FIGURE first_beat_cycles`` is the worst over conflict-free sequences,
 counted from the ingress handshake for a sequence that reaches an idle engine
 and from the scheduler's take for the later records of a beat. It must be at
-most 10. No figure of this document has yet been measured by a run of the
-testbench or of the flow.
+most 10.
+
+All twelve runs pass on the RTL in the sign-off bench run, which gave
+``FIGURE beats_per_kcycle 912`` and ``FIGURE first_beat_cycles 8``. The
+figures of section 9.4 and the counts of sections 1.2 and 10.2 are measured.
+The testbench has not been run on a netlist for this document.
 
 12. Protocol models
 ===================
 
-This section is a placeholder until the models have been run. The models are
-``model/config.m`` (configuration and sequence messages) and
-``model/pipeline.m`` (write staging, write buffers and bypass, cycle by
-cycle), and ``make model`` runs them. Their findings, the decisions their
-writing required and what each model leaves out will be given here.
+12.1 Models
+-----------
+
+Two Murphi models check the configuration protocol and the write staging.
+``make model`` runs both, each with a limit of 300 s. The last runs gave the
+results in the table below.
+
+=======================  ===========  ======  ==============
+Model                    States       Time    Result
+=======================  ===========  ======  ==============
+``model/config.m``       1,243,410    17 s    No error found
+``model/pipeline.m``     3,669,536    70 s    No error found
+=======================  ===========  ======  ==============
+
+``model/config.m`` covers the configuration and sequence messages of two
+streams and two slots. Beside the design's order of parse, queue, take and
+pipeline it runs a reference that executes every beat at its handshake, and
+a message that a state does not expect is an error. It checks that no step
+reads a slot that a LOAD writes, that steps read loaded slots, that the slot
+counts are exact, that the events match the reference in order and that the
+pipeline drains. A LOAD has two DICT beats instead of 128, one SEQ beat makes
+one step, the queue and the pipeline are two entries deep, and dictionary
+lines are written at parse. LIT beats, the literal faults and the per-record
+checks are left out, and the dictionary length is only good or bad.
+
+``model/pipeline.m`` covers the write staging, the write buffers, the bank
+ports and the bypass cycle by cycle, for two streams and two banks. A window
+holds four lines per stream, and a line is represented by its number modulo
+8, the version that its one write leaves in the bank word. Stream 0 runs
+every kind of step, and stream 1 only completes lines without bank reads, to
+fill the write buffers and the egress. The model numbers its stages one below
+section 3, because it has no take stage. It checks that every read returns
+the right version, that the context previous line is current, that each bank
+word is written in line order and that no credit overruns. Deadlock is
+checked as a grant stall of 8 cycles and by the verifier's check for states
+with no successor. The model leaves out copies of stream 1, the source pair
+of lines ``k - 3`` and ``k - 2``, dictionary lines, offsets under 16, literal
+bytes, partial beats at a packet end and an egress FIFO deeper than two
+beats.
+
+Each model was also run once with a fault planted, and both faults were
+found. In the configuration model a LOAD that does not wait for a CLOSE in
+flight is accepted while the read of slot 0 by an OPEN is in flight. In the
+pipeline model a bypass without the bank input register returns a stale
+line.
+
+12.2 Findings
+-------------
+
+The findings of the models and the decisions that they required are listed
+in the table below, with the testbench coverage of each.
+
++----+--------------------------------------------+-------------------------+
+| ID | Finding                                    | Bench test              |
++====+============================================+=========================+
+| F1 | The CLOSEs in flight must be counted. With | Not yet covered. The    |
+|    | a flag, two CLOSEs back to back clear it   | test needs LOAD of slot |
+|    | when the first leaves, and a LOAD is       | 1, OPEN of streams 0    |
+|    | accepted into a slot whose second stream   | and 1 on it, 40         |
+|    | still has an open context.                 | dictionary copies on    |
+|    |                                            | stream 1, CLOSE 0 and   |
+|    |                                            | CLOSE 1 back to back    |
+|    |                                            | and LOAD of slot 1. The |
+|    |                                            | LOAD waits until stream |
+|    |                                            | 1's last beat, then     |
+|    |                                            | ``CLOSE_OK`` twice,     |
+|    |                                            | ``LOAD_OK`` and correct |
+|    |                                            | data follow.            |
++----+--------------------------------------------+-------------------------+
+| F2 | An OPEN reads dictionary line 255 of its   | Not yet covered. The    |
+|    | slot, so it counts as a reader of the slot | test needs OPEN of s on |
+|    | until its step leaves the pipeline.        | k, CLOSE s and LOAD k   |
+|    |                                            | back to back, OPEN of s |
+|    |                                            | on k and a copy from    |
+|    |                                            | the end of the          |
+|    |                                            | dictionary.             |
++----+--------------------------------------------+-------------------------+
+| F3 | A LOAD is decided at its CFG beat and its  | ``config``: a refused   |
+|    | event entry is queued at the packet's      | LOAD followed by copies |
+|    | ``s_axis_tlast``. An accepted LOAD marks   | from the old            |
+|    | the slot not loaded at the CFG beat, and a | dictionary, LOADs of 0, |
+|    | refused LOAD writes nothing.               | 50 and 130 DICT beats,  |
+|    |                                            | the last followed by    |
+|    |                                            | ``OPEN_NO_DICT``. Not   |
+|    |                                            | yet covered: 127 and    |
+|    |                                            | 129 DICT beats.         |
++----+--------------------------------------------+-------------------------+
+| F4 | A beat other than DICT inside a LOAD makes | ``config``: SEQ beat    |
+|    | it malformed with its one ``LOAD_BAD``. A  | inside a LOAD, NOT_OPEN |
+|    | ``NOT_OPEN`` or ``BAD_CMD`` packet gives   | packets with a later    |
+|    | only its one event. Beats after the CFG    | LIT beat, beats after   |
+|    | beat of an OPEN or CLOSE, and packets that | OPEN and CLOSE, DICT    |
+|    | start with DICT, give one ``BAD_BEAT`` a   | packets. Not yet        |
+|    | beat.                                      | covered: a BAD_CMD      |
+|    |                                            | packet of more than one |
+|    |                                            | beat.                   |
++----+--------------------------------------------+-------------------------+
+| F5 | The bypass of section 5.4 suffices, and no | ``bypass``              |
+|    | holding register after the write is        |                         |
+|    | needed. The context previous line always   |                         |
+|    | holds line ``k - 1``, and each bank word   |                         |
+|    | is written in line order.                  |                         |
++----+--------------------------------------------+-------------------------+
+| F6 | A full buffer takes its bank by the lines  | ``bypass``,             |
+|    | present, while the credit check at grant   | ``workload``            |
+|    | counts lines present and reserved. A step  |                         |
+|    | refused at grant requests no bank. No      |                         |
+|    | deadlock or credit overrun was found.      |                         |
++----+--------------------------------------------+-------------------------+
