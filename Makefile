@@ -64,6 +64,11 @@ $(PNR_DIR)/placed.def: $(PNR_DIR)/detail_place.odb
 $(PNR_DIR):
 	mkdir -p $@
 
+# The stages name the netlist by its absolute path
+ifneq ($(NETLIST),$(SYN_DIR)/dcmp.v)
+$(NETLIST): $(SYN_DIR)/dcmp.v ;
+endif
+
 place: $(PNR_DIR)/placed.def
 
 # ---------------------------------------------------------------------------
