@@ -142,3 +142,29 @@ sim: $(SIM_CELLS)
 	done
 
 .PHONY: sim
+
+# ----------------------------------------------------------------------------
+# Own simulations
+# ----------------------------------------------------------------------------
+
+CHECK_DIR    ?= $(BUILD)/checks
+CELL_MODELS  ?= $(CHECK_DIR)/cells/asap7_cells.v
+DESIGN_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_RUN      ?= $(SIM) sim --threads 3 --timescale 1ns/1ps
+
+# Each bench prints one PASS line at its end, and a run without it fails
+# even when the simulator exits with 0.
+check_scan: $(CHECK_DIR)/scan/netlist.f $(CELL_MODELS) tests/scan_shift_tb.sv tb/fakeram_256x128_model.sv
+	$(SIM_RUN) -nospecify --top scan_shift_tb tests/scan_shift_tb.sv tb/fakeram_256x128_model.sv \
+	  -v $(CELL_MODELS) -F $(CHECK_DIR)/scan/netlist.f > $(CHECK_DIR)/scan/sim.log 2>&1; status=$$?; \
+	  tail -n 40 $(CHECK_DIR)/scan/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^scan_shift PASS' $(CHECK_DIR)/scan/sim.log
+
+check_reset: $(DESIGN_FILES) $(CELL_MODELS) tests/reset_x_tb.sv tb/fakeram_256x128_model.sv
+	mkdir -p $(CHECK_DIR)/reset_x
+	$(SIM_RUN) --top reset_x_tb $(DESIGN_FILES) tests/reset_x_tb.sv tb/fakeram_256x128_model.sv \
+	  -v $(CELL_MODELS) > $(CHECK_DIR)/reset_x/sim.log 2>&1; status=$$?; \
+	  tail -n 40 $(CHECK_DIR)/reset_x/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^reset_x PASS' $(CHECK_DIR)/reset_x/sim.log
+
+.PHONY: check_scan check_reset
