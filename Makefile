@@ -102,13 +102,39 @@ model:
 	$(MAKE) -C model
 
 # ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# The layout under check, by default the placed design. A routed DEF, or
+# an .odb of the router, can be given on the command line. The scan netlist
+# is written anew on every run, so that it always follows that layout.
+CHECK_LAYOUT ?= $(PNR_DIR)/placed.def
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	tclsh scripts/cell_models.tcl $@
+
+$(CHECK_DIR)/scan/netlist.f: $(CHECK_LAYOUT) scripts/scan_netlist.tcl flow/settings.tcl FORCE
+	mkdir -p $(@D)
+	SCAN_LAYOUT=$(CHECK_LAYOUT) SCAN_DIR=$(@D) $(PNR_BATCH) scripts/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+	tail -n 1 $(@D)/netlist.log
+
+check_metrics: $(CHECK_LAYOUT)
+	METRICS_LAYOUT=$(CHECK_LAYOUT) $(PNR_BATCH) scripts/layout_metrics.tcl
+
+check_clock: $(CHECK_LAYOUT)
+	METRICS_LAYOUT=$(CHECK_LAYOUT) $(PNR_BATCH) scripts/clock_tree.tcl
+
+.PHONY: check_metrics check_clock
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/dcmp.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-ci: ci_function place eqcheck_placed ci_early check_floorplan
+ci: ci_function place eqcheck_placed ci_early check_floorplan check_metrics check_scan check_reset
 
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
