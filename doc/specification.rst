@@ -51,21 +51,19 @@ because each context holds two lines of flip-flops and adds an input to the
 context select of stage 7. The memory map keeps eight windows whatever its
 value, and the throughput does not depend on it.
 
-Synthesis of the RTL at SS, with LVT cells and the SLVT twins of the
-combinational cells, gave the counts in the table below. In these runs the
-two stages of the reset synchronizer had no asynchronous clear, because the
-synthesis script bars the library's only flip-flop with one.
+Synthesis of the RTL at SS (``make syn``, LVT cells and the SLVT twins of the
+combinational cells) gave the counts in the table below, for the first
+synthesis (run r01) and for a copy with the parameter set to 4.
 
 ===============  ==========  ==========  ============  ==========
 ``NUM_STREAMS``  Cells       Registers   Clock gates   SLVT share
 ===============  ==========  ==========  ============  ==========
-8                51,090      11,730      20            7.7%
-4                49,086      10,558      16            6.7%
+8                50,056      11,730      20            5.8%
+4                49,121      10,558      16            6.2%
 ===============  ==========  ==========  ============  ==========
 
-The count at 8 lies 2.2% above the 50,000 cells planned and the count at 4
-lies 1.8% below it. The RTL is built at 8. The counts include 440 and 401
-buffers.
+The count at 8 lies 56 cells above the 50,000 planned and the count at 4
+lies 879 below, so the RTL is built at 8.
 
 2. Units
 ========
