@@ -80,28 +80,20 @@ module dcmp
   logic [7:0]             wb_nonempty;
   logic [7:0][7:0]        wb_head_word;
   logic [7:0][127:0]      wb_head_data;
-  logic [7:0][1:0]        wb_valid;
-  logic [7:0][1:0][7:0]   wb_word;
-  logic [7:0][1:0][127:0] wb_data;
 
   logic [7:0]             bank_enable;
   logic [7:0]             bank_write;
   logic [7:0][7:0]        bank_address;
-  logic [7:0]             bank_write_q;
-  logic [7:0][7:0]        bank_address_q;
-  logic [7:0][127:0]      bank_write_data_q;
   logic [7:0][127:0]      bank_read_data;
+  logic [127:0]           bank_low;
+  logic [127:0]           bank_high;
 
   step_t                  granted;
+  logic [2:0]             next_tid;
   aligned_t               aligned;
   logic [127:0]           merged;
   logic [127:0]           context_partial;
   logic [127:0]           context_prev;
-
-  logic                   line_valid;
-  logic [2:0]             line_bank;
-  logic [7:0]             line_word;
-  logic [127:0]           line_data;
 
   logic                   beat_valid;
   logic [127:0]           beat_data;
@@ -242,33 +234,22 @@ module dcmp
       .write        (bank_write[b]),
       .address      (bank_address[b]),
       .write_data   (wb_head_data[b]),
-      .write_q      (bank_write_q[b]),
-      .address_q    (bank_address_q[b]),
-      .write_data_q (bank_write_data_q[b]),
       .read_data    (bank_read_data[b])
     );
   end
 
   dcmp_align u_align (
-    .clk               (clk),
-    .reset_n           (reset_n),
-    .granted           (granted),
-    .bank_read_data    (bank_read_data),
-    .bank_write_q      (bank_write_q),
-    .bank_address_q    (bank_address_q),
-    .bank_write_data_q (bank_write_data_q),
-    .wb_valid          (wb_valid),
-    .wb_word           (wb_word),
-    .wb_data           (wb_data),
-    .line_valid        (line_valid),
-    .line_bank         (line_bank),
-    .line_word         (line_word),
-    .line_data         (line_data),
-    .lit_run           (lit_run),
-    .context_partial   (context_partial),
-    .context_prev      (context_prev),
-    .aligned           (aligned),
-    .merged            (merged)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .granted         (granted),
+    .bank_low        (bank_low),
+    .bank_high       (bank_high),
+    .lit_run         (lit_run),
+    .context_partial (context_partial),
+    .context_prev    (context_prev),
+    .next_tid        (next_tid),
+    .aligned         (aligned),
+    .merged          (merged)
   );
 
   dcmp_stage #(
@@ -278,6 +259,7 @@ module dcmp
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .aligned         (aligned),
+    .next_tid        (next_tid),
     .merged          (merged),
     .context_partial (context_partial),
     .context_prev    (context_prev),
@@ -290,13 +272,13 @@ module dcmp
     .wb_nonempty     (wb_nonempty),
     .wb_head_word    (wb_head_word),
     .wb_head_data    (wb_head_data),
-    .wb_valid        (wb_valid),
-    .wb_word         (wb_word),
-    .wb_data         (wb_data),
-    .line_valid      (line_valid),
-    .line_bank       (line_bank),
-    .line_word       (line_word),
-    .line_data       (line_data),
+    .read_low        (granted.read_low),
+    .read_high       (granted.read_high),
+    .word_low        (granted.word_low),
+    .word_high       (granted.word_high),
+    .bank_read_data  (bank_read_data),
+    .bank_low        (bank_low),
+    .bank_high       (bank_high),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_keep       (beat_keep),

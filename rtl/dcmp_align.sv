@@ -11,20 +11,9 @@ module dcmp_align
   // Granted step, stage 5
   input  step_t                  granted,
 
-  // Bank outputs and input registers
-  input  logic [7:0][127:0]      bank_read_data,
-  input  logic [7:0]             bank_write_q,
-  input  logic [7:0][7:0]        bank_address_q,
-  input  logic [7:0][127:0]      bank_write_data_q,
-
-  // Write buffers and the completed line register
-  input  logic [7:0][1:0]        wb_valid,
-  input  logic [7:0][1:0][7:0]   wb_word,
-  input  logic [7:0][1:0][127:0] wb_data,
-  input  logic                   line_valid,
-  input  logic [2:0]             line_bank,
-  input  logic [7:0]             line_word,
-  input  logic [127:0]           line_data,
+  // Source lines from the banks or the bypass
+  input  logic [127:0]           bank_low,
+  input  logic [127:0]           bank_high,
 
   // Literal bytes of the step
   input  logic [127:0]           lit_run,
@@ -33,53 +22,31 @@ module dcmp_align
   input  logic [127:0]           context_partial,
   input  logic [127:0]           context_prev,
 
+  output logic [2:0]             next_tid,
   output aligned_t               aligned,
   output logic [127:0]           merged
 );
 
   // ==========================================================================
-  // Lane masks and source indices, stage 5
+  // Lane masks, stage 5
   // ==========================================================================
 
-  // Worked out during the SRAM access, which leaves stage 6 to the bank data
-  logic [4:0]       match_start;
-  logic [4:0]       trail_start;
-  logic [4:0]       trail_end;
-  logic [15:0]      lead_mask;
-  logic [15:0]      match_mask;
-  logic [15:0]      trail_mask;
-  logic [15:0][4:0] index;
+  logic [4:0]  match_start;
+  logic [4:0]  trail_start;
+  logic [4:0]  trail_end;
+  logic [15:0] lead_mask;
+  logic [15:0] match_mask;
+  logic [15:0] trail_mask;
 
   assign match_start = 5'(granted.start) + granted.lead;
   assign trail_start = match_start + granted.match;
   assign trail_end   = trail_start + granted.trail;
 
-  // Lane phase modulo the distance, as a table of 256 entries indexed by
-  // {phase, distance}, which maps to far fewer gate levels than a divider
-  function automatic logic [255:0][3:0] modulo_table();
-    logic [255:0][3:0] table_value;
-    for (int value = 0; value < 16; value++) begin
-      for (int divisor = 0; divisor < 16; divisor++) begin
-        table_value[16*value+divisor] = (divisor == 0) ? 4'd0 : 4'(value % divisor);
-      end
-    end
-    return table_value;
-  endfunction
-
-  localparam logic [255:0][3:0] MODULO = modulo_table();
-
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      logic [3:0] phase;
       lead_mask[j]  = (5'(j) >= 5'(granted.start)) & (5'(j) < match_start);
       match_mask[j] = (5'(j) >= match_start) & (5'(j) < trail_start);
       trail_mask[j] = (5'(j) >= trail_start) & (5'(j) < trail_end);
-      phase         = 4'(j) - match_start[3:0];
-      if (granted.short_mode) begin
-        index[j] = 5'd16 + 5'(match_start[3:0]) - 5'(granted.distance) + 5'(MODULO[{phase, granted.distance}]);
-      end else begin
-        index[j] = 5'(granted.source_lane) + 5'(phase);
-      end
     end
   end
 
@@ -94,16 +61,14 @@ module dcmp_align
     logic [15:0]      lead_mask;
     logic [15:0]      match_mask;
     logic [15:0]      trail_mask;
-    logic [15:0][4:0] index;
+    logic [3:0]       match_lane;
+    logic [3:0]       distance;
+    logic [3:0]       source_lane;
     logic [3:0]       lead_shift;
     logic [3:0]       trail_shift;
     logic             short_mode;
     logic             low_prev;
     logic             high_prev;
-    logic [7:0]       read_low;
-    logic [7:0]       read_high;
-    logic [7:0]       word_low;
-    logic [7:0]       word_high;
     logic             complete;
     logic [2:0]       write_bank;
     logic [7:0]       write_word;
@@ -119,16 +84,14 @@ module dcmp_align
     access_q.lead_mask   <= lead_mask;
     access_q.match_mask  <= match_mask;
     access_q.trail_mask  <= trail_mask;
-    access_q.index       <= index;
+    access_q.match_lane  <= match_start[3:0];
+    access_q.distance    <= granted.distance;
+    access_q.source_lane <= granted.source_lane;
     access_q.lead_shift  <= 4'd0 - granted.start;
     access_q.trail_shift <= 4'd0 - granted.start - granted.match[3:0];
     access_q.short_mode  <= granted.short_mode;
     access_q.low_prev    <= granted.low_prev | granted.short_mode;
     access_q.high_prev   <= granted.high_prev;
-    access_q.read_low    <= granted.read_low;
-    access_q.read_high   <= granted.read_high;
-    access_q.word_low    <= granted.word_low;
-    access_q.word_high   <= granted.word_high;
     access_q.complete    <= granted.complete;
     access_q.write_bank  <= granted.write_bank;
     access_q.write_word  <= granted.write_word;
@@ -144,77 +107,39 @@ module dcmp_align
     end
   end
 
+  assign next_tid = access_q.tid;
+
   // ==========================================================================
-  // Source lines, stage 6
+  // Source indices, stage 6
   // ==========================================================================
 
-  // Youngest copy wins: completed line register, newer buffer slot, older
-  // buffer slot, bank input register, then the macro
-  function automatic logic [127:0] pick_line(
-      input logic [7:0]             bank,
-      input logic [7:0]             word,
-      input logic [7:0][127:0]      read_data,
-      input logic [7:0]             write_q,
-      input logic [7:0][7:0]        address_q,
-      input logic [7:0][127:0]      write_data_q,
-      input logic [7:0][1:0]        buffer_valid,
-      input logic [7:0][1:0][7:0]   buffer_word,
-      input logic [7:0][1:0][127:0] buffer_data,
-      input logic                   held_valid,
-      input logic [2:0]             held_bank,
-      input logic [7:0]             held_word,
-      input logic [127:0]           held_data);
-    logic [127:0] macro_data;
-    logic [127:0] input_data;
-    logic [127:0] newer_data;
-    logic [127:0] older_data;
-    logic         input_hit;
-    logic         newer_hit;
-    logic         older_hit;
-    logic         held_hit;
-    macro_data = '0;
-    input_data = '0;
-    newer_data = '0;
-    older_data = '0;
-    input_hit  = 1'b0;
-    newer_hit  = 1'b0;
-    older_hit  = 1'b0;
-    for (int b = 0; b < 8; b++) begin
-      if (bank[b]) begin
-        macro_data = macro_data | read_data[b];
-        input_data = input_data | write_data_q[b];
-        newer_data = newer_data | buffer_data[b][1];
-        older_data = older_data | buffer_data[b][0];
-        input_hit  = input_hit | (write_q[b] & (address_q[b] == word));
-        newer_hit  = newer_hit | (buffer_valid[b][1] & (buffer_word[b][1] == word));
-        older_hit  = older_hit | (buffer_valid[b][0] & (buffer_word[b][0] == word));
+  // Lane phase modulo the distance, as a table of 256 entries indexed by
+  // {phase, distance}, which maps to far fewer gate levels than a divider
+  function automatic logic [255:0][3:0] modulo_table();
+    logic [255:0][3:0] table_value;
+    for (int value = 0; value < 16; value++) begin
+      for (int divisor = 0; divisor < 16; divisor++) begin
+        table_value[16*value+divisor] = (divisor == 0) ? 4'd0 : 4'(value % divisor);
       end
     end
-    held_hit = held_valid & bank[held_bank] & (held_word == word);
-    if (held_hit) begin
-      return held_data;
-    end
-    if (newer_hit) begin
-      return newer_data;
-    end
-    if (older_hit) begin
-      return older_data;
-    end
-    if (input_hit) begin
-      return input_data;
-    end
-    return macro_data;
+    return table_value;
   endfunction
 
-  logic [127:0] low_line;
-  logic [127:0] high_line;
+  localparam logic [255:0][3:0] MODULO = modulo_table();
 
-  assign low_line = pick_line(access_q.read_low, access_q.word_low, bank_read_data, bank_write_q,
-                              bank_address_q, bank_write_data_q, wb_valid, wb_word, wb_data,
-                              line_valid, line_bank, line_word, line_data);
-  assign high_line = pick_line(access_q.read_high, access_q.word_high, bank_read_data, bank_write_q,
-                               bank_address_q, bank_write_data_q, wb_valid, wb_word, wb_data,
-                               line_valid, line_bank, line_word, line_data);
+  logic [15:0][4:0] index;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic [3:0] phase;
+      phase = 4'(j) - access_q.match_lane;
+      if (access_q.short_mode) begin
+        index[j] = 5'd16 + 5'(access_q.match_lane) - 5'(access_q.distance) + 5'(MODULO[{phase, access_q.distance}]);
+      end else begin
+        index[j] = 5'(access_q.source_lane) + 5'(phase);
+      end
+    end
+  end
 
   // ==========================================================================
   // Literal bytes to destination lanes
@@ -245,7 +170,7 @@ module dcmp_align
     aligned.lead_mask  <= access_q.lead_mask;
     aligned.match_mask <= access_q.match_mask;
     aligned.trail_mask <= access_q.trail_mask;
-    aligned.index      <= access_q.index;
+    aligned.index      <= index;
     aligned.short_mode <= access_q.short_mode;
     aligned.low_prev   <= access_q.low_prev;
     aligned.high_prev  <= access_q.high_prev;
@@ -254,8 +179,8 @@ module dcmp_align
     aligned.write_word <= access_q.write_word;
     aligned.last       <= access_q.last;
     aligned.credit     <= access_q.credit;
-    aligned.low_line   <= low_line;
-    aligned.high_line  <= high_line;
+    aligned.low_line   <= bank_low;
+    aligned.high_line  <= bank_high;
     aligned.lit_line   <= lit_line;
     if (!reset_n) begin
       aligned.valid      <= 1'b0;

@@ -9,14 +9,13 @@ module dcmp_bank (
   input  logic         write,
   input  logic [7:0]   address,
   input  logic [127:0] write_data,
-  output logic         write_q,
-  output logic [7:0]   address_q,
-  output logic [127:0] write_data_q,
   output logic [127:0] read_data
 );
 
-  logic enable_q;
-  logic we_q;
+  logic         enable_q;
+  logic         we_q;
+  logic [7:0]   address_q;
+  logic [127:0] write_data_q;
 
   // Input registers beside the macro
   always_ff @(posedge clk) begin
@@ -33,8 +32,6 @@ module dcmp_bank (
     address_q    <= address;
     write_data_q <= write_data;
   end
-
-  assign write_q = enable_q & we_q;
 
   fakeram_256x128 u_ram (
     .rd_out  (read_data),
