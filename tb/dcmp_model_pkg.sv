@@ -63,12 +63,14 @@ package dcmp_model_pkg;
     int         last_record;
   } out_beat_t;
 
-  // CLOSE carries no slot field, so the slot of CLOSE_OK is not compared
+  // Events of one data packet carry its number as their group, -1 elsewhere.
+  // Within a group a BAD_BEAT and a record event may leave in either order.
   typedef struct {
     bit [3:0] code;
     bit [2:0] tid;
     bit [1:0] slot;
-    bit       slot_checked;
+    int       group;
+    bit       record_event;
   } event_t;
 
   typedef struct {
@@ -146,6 +148,7 @@ package dcmp_model_pkg;
     // Packet in progress
     packet_state_e packet_state;
     bit [2:0]      packet_tid;
+    int            data_packets;
 
     // Data packet
     record_t  pending[$];
@@ -161,13 +164,13 @@ package dcmp_model_pkg;
     int       load_beats;
     bit       load_in_use;
     bit       load_malformed;
-    bit       load_decided;
     bit [7:0] load_image [DICT_BYTES];
 
     function new(int num_streams = MAX_STREAMS);
       this.num_streams = num_streams;
       record_count = 0;
       beat_count = 0;
+      data_packets = 0;
       reset();
     endfunction
 
@@ -213,13 +216,21 @@ package dcmp_model_pkg;
       end
     endfunction
 
-    function void add_event(bit [3:0] code, bit [2:0] tid, bit [1:0] slot, bit slot_checked = 1);
+    function void add_event(bit [3:0] code, bit [2:0] tid, bit [1:0] slot);
       event_t item;
       item.code = code;
       item.tid = tid;
       item.slot = slot;
-      item.slot_checked = slot_checked;
+      item.group = -1;
+      item.record_event = 0;
       events.push_back(item);
+    endfunction
+
+    // Event of the data packet in progress
+    function void packet_event(bit [3:0] code, bit record_event);
+      add_event(code, packet_tid, 0);
+      events[events.size() - 1].group = data_packets;
+      events[events.size() - 1].record_event = record_event;
     endfunction
 
     function void start_packet(in_beat_t beat);
@@ -233,6 +244,7 @@ package dcmp_model_pkg;
         default: begin
           if (int'(beat.tid) < num_streams && stream_open[beat.tid]) begin
             packet_state = PACKET_DATA;
+            data_packets++;
             pending.delete();
             literals.delete();
             literals_taken = 0;
@@ -274,21 +286,17 @@ package dcmp_model_pkg;
           load_beats = 0;
           load_in_use = slot_users[slot] != 0;
           load_malformed = length > DICT_BYTES;
-          load_decided = load_in_use || load_malformed;
           packet_state = PACKET_LOAD;
 
-          // Outcomes known from the CFG beat are given at once
+          // A refusal for a slot in use does not wait for the DICT beats
           if (load_in_use) begin
             add_event(EVT_LOAD_IN_USE, tid, slot);
-          end else if (load_malformed) begin
-            slot_loaded[slot] = 0;
-            add_event(EVT_LOAD_BAD, tid, slot);
           end
         end
         OP_OPEN: begin
           packet_state = PACKET_CFG_TAIL;
           if (int'(tid) >= num_streams) begin
-            add_event(EVT_BAD_CMD, tid, slot);
+            add_event(EVT_BAD_CMD, tid, 0);
             packet_state = PACKET_DROP;
           end else if (stream_open[tid]) begin
             add_event(EVT_OPEN_IS_OPEN, tid, slot);
@@ -308,13 +316,13 @@ package dcmp_model_pkg;
           if (int'(tid) < num_streams && stream_open[tid]) begin
             stream_open[tid] = 0;
             slot_users[stream_slot[tid]]--;
-            add_event(EVT_CLOSE_OK, tid, 2'(stream_slot[tid]), 0);
+            add_event(EVT_CLOSE_OK, tid, 0);
           end else begin
             add_event(EVT_CLOSE_IDLE, tid, 0);
           end
         end
         default: begin
-          add_event(EVT_BAD_CMD, tid, slot);
+          add_event(EVT_BAD_CMD, tid, 0);
           packet_state = PACKET_DROP;
         end
       endcase
@@ -335,7 +343,7 @@ package dcmp_model_pkg;
       if (load_beats != DICT_BEATS) begin
         load_malformed = 1;
       end
-      if (load_decided) begin
+      if (load_in_use) begin
         return;
       end
       if (load_malformed) begin
@@ -355,7 +363,12 @@ package dcmp_model_pkg;
     // Data packets
     // ------------------------------------------------------------------------
 
+    // A CFG or DICT beat gives its BAD_BEAT even after a literal fault
     function void data_beat(in_beat_t beat);
+      if (beat.kind == KIND_CFG || beat.kind == KIND_DICT) begin
+        packet_event(EVT_BAD_BEAT, 0);
+        return;
+      end
       if (halted) begin
         return;
       end
@@ -397,7 +410,6 @@ package dcmp_model_pkg;
           end
           run(beat.last && count != 0);
         end
-        default: add_event(EVT_BAD_BEAT, packet_tid, 0);
       endcase
     endfunction
 
@@ -410,7 +422,7 @@ package dcmp_model_pkg;
         return;
       end
       if (literals.size() != 0) begin
-        add_event(EVT_LIT_EXCESS, packet_tid, 0);
+        packet_event(EVT_LIT_EXCESS, 1);
         literals.delete();
       end
       close_output();
@@ -418,7 +430,7 @@ package dcmp_model_pkg;
 
     // The literal bytes of a short record were written as they arrived
     function void short_record();
-      add_event(EVT_LIT_SHORT, packet_tid, 0);
+      packet_event(EVT_LIT_SHORT, 1);
       pending.delete();
       literals.delete();
       halted = 1;
@@ -459,7 +471,7 @@ package dcmp_model_pkg;
             copy(stream, item);
             wrote = 1;
           end else begin
-            add_event(EVT_BAD_OFFSET, packet_tid, 0);
+            packet_event(EVT_BAD_OFFSET, 1);
           end
         end
 

@@ -86,6 +86,7 @@ package dcmp_stim_pkg;
     dcmp_random draw;
     in_beat_t   beats[$];
     int         scattered_keep_percent = 0;
+    int         cut_mode = 0;
 
     // Shadow of the slot table and streams, as the generator expects them
     bit [7:0] dict_image  [NUM_SLOTS][DICT_BYTES];
@@ -405,10 +406,28 @@ package dcmp_stim_pkg;
       return beat;
     endfunction
 
-    function void literal_beats(ref in_beat_t list[$], bit [7:0] bytes[$], int tid);
-      for (int start = 0; start < bytes.size(); start += 32) begin
+    // Literal beats after their SEQ beat may be cut short anywhere. Mode 1
+    // gives one to eight bytes a beat, mode 2 full beats between beats of an
+    // odd count, mode 3 any count.
+    function int beat_size(bit cut);
+      if (!cut || cut_mode == 0) begin
+        return 32;
+      end
+      case (cut_mode)
+        1:       return draw.range(1, 8);
+        2:       return draw.chance(50) ? 32 : 2 * draw.range(0, 15) + 1;
+        default: return draw.range(1, 32);
+      endcase
+    endfunction
+
+    function void literal_beats(ref in_beat_t list[$], input bit [7:0] bytes[$], input int tid, input bit cut = 0);
+      int count;
+      for (int start = 0; start < bytes.size(); start += count) begin
         in_beat_t beat;
-        int count = bytes.size() - start < 32 ? bytes.size() - start : 32;
+        count = beat_size(cut);
+        if (count > bytes.size() - start) begin
+          count = bytes.size() - start;
+        end
 
         beat.kind = KIND_LIT;
         beat.data = draw.wide();
@@ -475,10 +494,10 @@ package dcmp_stim_pkg;
           end
           literal_beats(list, ahead, stream);
           list.push_back(seq_beat(group, scatter, stream));
-          literal_beats(list, bytes, stream);
+          literal_beats(list, bytes, stream, 1);
         end else begin
           list.push_back(seq_beat(group, scatter, stream));
-          literal_beats(list, bytes, stream);
+          literal_beats(list, bytes, stream, 1);
         end
       end
 

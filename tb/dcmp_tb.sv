@@ -127,7 +127,6 @@ module dcmp_tb;
   // Egress and events
   out_beat_t   expected_beats[$];
   event_t      expected_events[$];
-  event_t      early_events[$];
   bit [3:0]    model_codes[$];
   int          ready_mode = 0;
   int          ready_percent = 100;
@@ -142,12 +141,26 @@ module dcmp_tb;
   longint      present_cycle = 0;
   int          beats_seen = 0;
   int          events_seen = 0;
+  int          events_swapped = 0;
   longint      egress_bytes = 0;
   longint      first_egress = -1;
   longint      last_egress = -1;
   longint      last_progress = 0;
   longint      first_beat[int];
   longint      last_beat[int];
+  int          delivered[MAX_STREAMS];
+
+  // Egress cycles of the lines of one stream, for a directed rate check
+  int          watch_stream = -1;
+  int          watch_lines = 0;
+  longint      watch_first = 0;
+  longint      watch_last = 0;
+
+  // LOAD held back by a CLOSE in flight. The beat two after the gate beat
+  // may not be accepted before the closed stream's beats have all left.
+  int          gate_beat = -1;
+  int          gate_stream = 0;
+  int          gate_target = 0;
 
   // ==========================================================================
   // Reporting
@@ -155,8 +168,8 @@ module dcmp_tb;
 
   function automatic void stop_run();
     if (errors == 0) begin
-      $display("test=%s cycles=%0d beats=%0d events=%0d resets=%0d", test_name, cycle,
-               beats_seen, events_seen, first_beats);
+      $display("test=%s cycles=%0d beats=%0d events=%0d (%0d swapped in a packet) resets=%0d", test_name,
+               cycle, beats_seen, events_seen, events_swapped, first_beats);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
@@ -204,9 +217,6 @@ module dcmp_tb;
     while (text_check.errors.size() != 0) begin
       fail({"model against plaintext: ", text_check.errors.pop_front()});
     end
-    while (early_events.size() != 0 && expected_events.size() != 0) begin
-      compare_event(early_events.pop_front());
-    end
   endfunction
 
   // ==========================================================================
@@ -251,6 +261,7 @@ module dcmp_tb;
       drain_model();
       tx_busy = 0;
       last_progress = cycle;
+      gate_edge();
     end
     if (rst_n && high_edges == RELEASE_EDGES + 1 && check_first_beat) begin
       check_first_beat = 0;
@@ -280,6 +291,21 @@ module dcmp_tb;
     end
   endfunction
 
+  function automatic void gate_edge();
+    if (model.beat_count == gate_beat) begin
+      gate_target = delivered[gate_stream];
+      foreach (expected_beats[index]) begin
+        if (int'(expected_beats[index].tid) == gate_stream) begin
+          gate_target++;
+        end
+      end
+    end
+    if (model.beat_count == gate_beat + 2 && delivered[gate_stream] < gate_target) begin
+      fail($sformatf("ingress beat %0d accepted while stream %0d still had %0d beats to leave", gate_beat + 2,
+                     gate_stream, gate_target - delivered[gate_stream]));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
@@ -303,7 +329,6 @@ module dcmp_tb;
       reset_hold--;
       if (reset_hold == 0) begin
         rst_n <= 1;
-        unexpected_events("before reset");
         model.reset();
         expected_beats.delete();
         expected_events.delete();
@@ -392,6 +417,14 @@ module dcmp_tb;
     end
 
     egress_bytes += $countones(m_axis_tkeep);
+    delivered[m_axis_tid]++;
+    if (int'(m_axis_tid) == watch_stream && m_axis_tkeep != 0) begin
+      if (watch_lines == 0) begin
+        watch_first = cycle;
+      end
+      watch_last = cycle;
+      watch_lines++;
+    end
     if (first_egress < 0) begin
       first_egress = cycle;
     end
@@ -429,44 +462,50 @@ module dcmp_tb;
   // Events
   // --------------------------------------------------------------------------
 
-  // A refusal can be given before the model has seen the beats that it
-  // needs, so an event with no expectation yet waits for one.
+  // The model gives an event when it takes the beat that causes it, so an
+  // event that the model does not expect yet came too early or not at all.
   function automatic void event_edge();
-    event_t item;
-
     if (evt_valid !== 1'b1) begin
       return;
     end
     events_seen++;
     last_progress = cycle;
-    item.code = evt_code;
-    item.tid = evt_tid;
-    item.slot = evt_slot;
-    item.slot_checked = 1;
     if (expected_events.size() == 0) begin
-      early_events.push_back(item);
+      fail($sformatf("event %0d not expected: %s tid %0d slot %0d", events_seen, event_name(evt_code),
+                     evt_tid, evt_slot));
     end else begin
-      compare_event(item);
+      compare_event(evt_code, evt_tid, evt_slot);
     end
   endfunction
 
-  function automatic void compare_event(event_t item);
-    event_t expected = expected_events.pop_front();
-
-    if (item.code !== expected.code || item.tid !== expected.tid ||
-        (expected.slot_checked && item.slot !== expected.slot)) begin
-      fail($sformatf("event %0d: expected %s tid %0d slot %0d, got %s tid %0d slot %0d",
-                     events_seen - early_events.size(), event_name(expected.code), expected.tid,
-                     expected.slot, event_name(item.code), item.tid, item.slot));
-    end
+  function automatic bit event_match(event_t expected, logic [3:0] code, logic [2:0] tid, logic [1:0] slot);
+    return code === expected.code && tid === expected.tid && slot === expected.slot;
   endfunction
 
-  function automatic void unexpected_events(string where);
-    while (early_events.size() != 0) begin
-      event_t item = early_events.pop_front();
-      fail($sformatf("unexpected event %s: code %0d (%s) tid %0d slot %0d", where, item.code,
-                     event_name(item.code), item.tid, item.slot));
+  // Within one data packet the first BAD_BEAT still expected and the first
+  // record event still expected may each come next
+  function automatic void compare_event(logic [3:0] code, logic [2:0] tid, logic [1:0] slot);
+    event_t head = expected_events[0];
+    int     index = 0;
+
+    if (!event_match(head, code, tid, slot) && head.group >= 0) begin
+      for (int other = 1; other < expected_events.size() && expected_events[other].group == head.group; other++) begin
+        if (expected_events[other].record_event != head.record_event) begin
+          if (event_match(expected_events[other], code, tid, slot)) begin
+            index = other;
+          end
+          break;
+        end
+      end
     end
+    if (index == 0 && !event_match(head, code, tid, slot)) begin
+      fail($sformatf("event %0d: expected %s tid %0d slot %0d, got %s tid %0d slot %0d", events_seen,
+                     event_name(head.code), head.tid, head.slot, event_name(code), tid, slot));
+    end
+    if (index != 0) begin
+      events_swapped++;
+    end
+    expected_events.delete(index);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -475,7 +514,7 @@ module dcmp_tb;
 
   function automatic void watchdog();
     bit busy = tx_busy || tx_queue.size() != 0 || expected_beats.size() != 0 ||
-               expected_events.size() != 0 || early_events.size() != 0;
+               expected_events.size() != 0;
     if (!busy || in_reset) begin
       last_progress = cycle;
     end
@@ -537,7 +576,6 @@ module dcmp_tb;
       @(posedge clk);
     end
     repeat (settle) @(posedge clk);
-    unexpected_events("while idle");
   endtask
 
   function automatic dcmp_record random_record(int stream, profile_t profile);
@@ -922,6 +960,106 @@ module dcmp_tb;
     void'(stim.load(1, 3000, 7));
     codes = {codes, EVT_OPEN_OK, EVT_CLOSE_OK, EVT_CLOSE_IDLE, EVT_CLOSE_OK, EVT_LOAD_IN_USE,
              EVT_CLOSE_OK, EVT_LOAD_OK};
+
+    // Unknown opcodes with a slot field, and a BAD_CMD packet of five beats
+    stim.cfg_beat(4'd6, 3, 200, 1, 1);
+    stim.cfg_beat(4'd0, 2, 0, 6, 1);
+    stim.cfg_beat(4'd9, 1, 300, 2, 0);
+    stim.add_beat(KIND_SEQ, stim.draw.wide(), '1, 0, 2);
+    stim.add_beat(KIND_LIT, stim.draw.wide(), '1, 0, 2);
+    stim.cfg_beat(OP_OPEN, 1, 0, 2, 0);
+    stim.dict_beat(2, 1);
+    codes = {codes, EVT_BAD_CMD, EVT_BAD_CMD, EVT_BAD_CMD};
+
+    // Data packets closed by a stray DICT or CFG beat, with excess literals
+    // and after a literal fault
+    void'(stim.open(1, 1));
+    records.push_back(stim.plan(1, 10, 20, 50));
+    stim.packet(1, records, 4, 0, 0, 3);
+    records.delete();
+    stim.beats[stim.beats.size() - 1].last = 0;
+    stim.dict_beat(1, 1);
+    records.push_back(stim.plan(1, 7, 9, 30));
+    stim.packet(1, records, 4);
+    records.delete();
+    stim.beats[stim.beats.size() - 1].last = 0;
+    stim.cfg_beat(OP_LOAD, 2, 100, 1, 1);
+    codes = {codes, EVT_OPEN_OK, EVT_BAD_BEAT, EVT_LIT_EXCESS, EVT_BAD_BEAT};
+
+    records.push_back(stim.plan(1, 5, 20, 30));
+    records.push_back(stim.plan_short(1, 40, 10));
+    repeat (3) records.push_back(stim.plan_dropped());
+    stim.packet(1, records, 2);
+    records.delete();
+    stim.beats[stim.beats.size() - 1].last = 0;
+    stim.cfg_beat(OP_CLOSE, 0, 0, 1, 0);
+    stim.dict_beat(1, 1);
+    codes = {codes, EVT_LIT_SHORT, EVT_BAD_BEAT, EVT_BAD_BEAT};
+
+    // The fault of a record known only at the packet end, behind a stray beat
+    records.push_back(stim.plan(1, 3, 20, 30));
+    records.push_back(stim.plan_short(1, 30, 14));
+    stim.packet(1, records, 4);
+    records.delete();
+    begin
+      in_beat_t literals = stim.beats.pop_back();
+      stim.cfg_beat(OP_OPEN, 0, 0, 1, 0);
+      stim.beats.push_back(literals);
+    end
+    codes = {codes, EVT_BAD_BEAT, EVT_LIT_SHORT};
+
+    // Stray beats between a SEQ beat and its literal beats
+    records.push_back(stim.plan(1, 20, 16, 40));
+    records.push_back(stim.plan_bad(1, 3, 10, 0));
+    records.push_back(stim.plan(1, 40, 0, 0));
+    stim.packet(1, records, 4, 0, 0, 2);
+    records.delete();
+    begin
+      in_beat_t list[$];
+      in_beat_t stray;
+      do begin
+        list.push_front(stim.beats.pop_back());
+      end while (list[0].kind != KIND_SEQ);
+      stray = list[0];
+      stray.kind = KIND_DICT;
+      stray.last = 0;
+      list.insert(1, stray);
+      stray.kind = KIND_CFG;
+      stray.data[3:0] = OP_CLOSE;
+      list.insert(list.size() - 1, stray);
+      foreach (list[index]) begin
+        stim.beats.push_back(list[index]);
+      end
+    end
+    void'(stim.close(1));
+    codes = {codes, EVT_BAD_BEAT, EVT_BAD_OFFSET, EVT_BAD_BEAT, EVT_LIT_EXCESS, EVT_CLOSE_OK};
+
+    // A LOAD into a slot in use is refused before its DICT beats are sent
+    void'(stim.open(2, 0));
+    send();
+    wait_idle();
+    void'(stim.load(0, 100, 2));
+    tx_queue.push_back(stim.take());
+    wait_idle();
+    send();
+    void'(stim.close(2));
+    codes = {codes, EVT_OPEN_OK, EVT_LOAD_IN_USE, EVT_CLOSE_OK};
+
+    // LOAD packets one DICT beat short and one beat long
+    void'(stim.load(2, 3000, 3));
+    stim.load_malformed(2, 3000, 127, 3);
+    void'(stim.open(6, 2));
+    void'(stim.load(2, 3000, 3));
+    stim.load_malformed(2, 3000, 129, 3);
+    void'(stim.open(6, 2));
+    void'(stim.load(2, DICT_BYTES, 3));
+    void'(stim.open(6, 2));
+    records.push_back(stim.plan(6, 0, 64, 64));
+    stim.packet(6, records, 4);
+    records.delete();
+    void'(stim.close(6));
+    codes = {codes, EVT_LOAD_OK, EVT_LOAD_BAD, EVT_OPEN_NO_DICT, EVT_LOAD_OK, EVT_LOAD_BAD, EVT_OPEN_NO_DICT,
+             EVT_LOAD_OK, EVT_OPEN_OK, EVT_CLOSE_OK};
     send();
     wait_idle();
     check_codes(codes);
@@ -970,6 +1108,65 @@ module dcmp_tb;
       send();
       wait_room(16);
     end
+    wait_idle();
+
+    // Two streams on slot 1, both closed right behind 40 dictionary copies of
+    // stream 1, then a LOAD of the slot that waits for the last of them
+    ready_mode = 0;
+    void'(stim.close(0));
+    void'(stim.load(1, DICT_BYTES, 4));
+    void'(stim.open(0, 1));
+    void'(stim.open(1, 1));
+    begin
+      dcmp_record records[$];
+      repeat (40) begin
+        records.push_back(stim.plan_random(1, stim.draw.range(0, 3), stim.draw.range(16, 48), OFFSET_DICT));
+      end
+      stim.packet(1, records, 4);
+    end
+    void'(stim.close(0));
+    void'(stim.close(1));
+    gate_stream = 1;
+    gate_beat = model.beat_count + tx_queue.size() + int'(tx_busy) + stim.beats.size() + 1;
+    void'(stim.load(1, 3000, 4));
+    void'(stim.open(1, 1));
+    begin
+      dcmp_record records[$];
+      repeat (8) begin
+        records.push_back(stim.plan_random(1, stim.draw.range(0, 3), stim.draw.range(16, 48), OFFSET_DICT));
+      end
+      stim.packet(1, records, 4);
+    end
+    void'(stim.close(1));
+    send();
+    wait_idle();
+    if (handshake_cycle[gate_beat + 2] <= handshake_cycle[gate_beat] + 1) begin
+      fail("the LOAD behind two CLOSEs did not wait");
+    end
+    gate_beat = -1;
+
+    // OPEN, CLOSE and LOAD of one slot back to back, then a copy from the
+    // end of the new dictionary
+    for (int slot = 0; slot < 4; slot++) begin
+      int stream = slot + 2;
+      int length = slot == 3 ? 100 : DICT_BYTES - 700 * slot;
+      dcmp_record records[$];
+
+      void'(stim.open(stream, slot));
+      void'(stim.close(stream));
+      void'(stim.load(slot, length, stream));
+      void'(stim.open(stream, slot));
+      records.push_back(stim.plan(stream, 0, 40, 40));
+      records.push_back(stim.plan(stream, 0, 20, 41));
+      records.push_back(stim.plan(stream, 3, 16, 100));
+      stim.packet(stream, records, 4);
+      void'(stim.close(stream));
+      if (slot % 2 == 1) begin
+        send();
+        wait_idle();
+      end
+    end
+    send();
     wait_idle();
   endtask
 
@@ -1075,6 +1272,25 @@ module dcmp_tb;
       wait_room(64);
     end
     wait_idle();
+
+    // Steps that all read one bank, so that its write buffer fills while
+    // lines for it keep arriving, then a copy of those lines
+    for (int bank = 0; bank < 8; bank++) begin
+      int stream = bank % 3;
+
+      records.push_back(stim.align(stream, 0));
+      repeat (40) begin
+        int litlen = stim.draw.range(0, 8);
+        int source = LINE_BYTES * (8 * stim.draw.range(0, 30) + bank) + stim.draw.range(1, 15);
+        records.push_back(stim.plan(stream, litlen, LINE_BYTES - litlen,
+                                    DICT_BYTES + stim.position(stream) + litlen - source));
+      end
+      records.push_back(stim.plan(stream, 0, 40 * LINE_BYTES, 40 * LINE_BYTES));
+      stim.packet(stream, records, 4);
+      records.delete();
+      send();
+      wait_idle();
+    end
   endtask
 
   // Literal-heavy packets on eight streams, and the literal faults
@@ -1148,6 +1364,78 @@ module dcmp_tb;
     end
     send();
     wait_idle();
+
+    // Literal runs cut into beats of every size, which records take across
+    // partial beats and, with ingress gaps, faster than they arrive
+    profile.lit_min = 1;
+    profile.lit_max = 90;
+    for (int mode = 1; mode <= 3; mode++) begin
+      stim.cut_mode = mode;
+      gap_percent = mode == 2 ? 0 : 25;
+      for (int packet = 0; packet < 40; packet++) begin
+        data_packet(packet % 8, stim.draw.range(1, 6), profile, 0);
+        send();
+        wait_room(64);
+      end
+    end
+    stim.cut_mode = 0;
+    gap_percent = 0;
+    wait_idle();
+
+    // Lines that a match ends and the next record's literals fill must leave
+    // one a cycle. The packet stays open until its lines have left, so the
+    // literals of the third record are the last ones written.
+    for (int round = 0; round < 8; round++) begin
+      int stream = round % 2;
+      int shim = round / 2 + 1;
+
+      records.push_back(stim.plan_random(stream, shim, 48 - shim - stim.position(stream) % LINE_BYTES,
+                                         OFFSET_DICT));
+      stim.packet(stream, records, 4);
+      records.delete();
+      send();
+      wait_idle();
+
+      records.push_back(stim.plan_random(stream, 4, 20, OFFSET_DICT));
+      records.push_back(stim.plan_random(stream, 8, 24, OFFSET_DICT));
+      records.push_back(stim.plan_random(stream, 8, 16, OFFSET_DICT));
+      records.push_back(stim.plan_random(stream, 0, 32, OFFSET_DICT));
+      stim.packet(stream, records, 4);
+      records.delete();
+      stim.beats[stim.beats.size() - 1].last = 0;
+      watch_stream = stream;
+      watch_lines = 0;
+      send();
+      wait_idle();
+      if (watch_lines != 7 || watch_last - watch_first != 6) begin
+        fail($sformatf("stream %0d: %0d lines left over %0d cycles where 7 lines in 7 cycles were due", stream,
+                       watch_lines, watch_last - watch_first + 1));
+      end
+      watch_stream = -1;
+      stim.add_beat(KIND_LIT, stim.draw.wide(), '0, 1, stream);
+      send();
+      wait_idle();
+    end
+
+    // A record at a line start whose first literal beat brings fewer bytes
+    // than a step takes, with its second beat held back while the packet is
+    // still open
+    for (int round = 0; round < 24; round++) begin
+      int stream = round % 4;
+      int first = 17 + round % 12;
+
+      records.push_back(stim.plan_random(stream, first, 48 - (stim.position(stream) + first) % LINE_BYTES,
+                                         OFFSET_DICT));
+      records.push_back(stim.plan_random(stream, stim.draw.range(17, 48 - first), stim.draw.range(16, 40),
+                                         OFFSET_DICT));
+      stim.packet(stream, records, 4);
+      records.delete();
+      tx_queue.push_back(stim.take());
+      tx_queue.push_back(stim.take());
+      repeat (30) @(posedge clk);
+      send();
+      wait_idle();
+    end
   endtask
 
   // Packets ending at every alignment, with each way of marking the end
