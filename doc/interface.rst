@@ -279,10 +279,10 @@ one bank in a cycle                            line waits in the write buffer.
                                                and the copy retries in the
                                                next cycle. Data is unaffected.
 Read of a line not yet written to its bank     The youngest copy is used, from
-(in the completed-line register, a write       the completed-line register,
-buffer or the bank input register)             then the write buffer (newer
-                                               entry first), then the bank
-                                               input register. Data is
+(in the completed-line register or a write     the completed-line register,
+buffer, or drained in the cycle of the read)   then the write buffer (newer
+                                               entry first), then the entry
+                                               that drained. Data is
                                                unaffected.
 CLOSE then LOAD of the same slot               The LOAD waits with
                                                ``s_axis_tready`` low until

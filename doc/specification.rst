@@ -117,13 +117,14 @@ Cycle  Unit          Stage
                      literal pick, egress credit
 4      sched         Grant per bank, write-buffer credit, bank input
                      registers
-5      bank, align   SRAM access, literal run read, lane masks and
-                     per-lane source indices
-6      align         Bank data or bypass by physical address into two line
-                     registers, literal rotation to the destination lanes
-7      align, stage  Context select, per-lane byte select and merge into
-                     the stream's context. Beat into the output register
-                     or the egress FIFO, completed line into its register
+5      bank, align,  SRAM access, literal run read, lane masks, bypass
+       stage         choice per bank in the strip, next stream's context
+                     selected ahead
+6      align         Bank data or the chosen buffer entry into two line
+                     registers, per-lane source indices, literal rotation
+7      align, stage  Per-lane byte select and merge into the stream's
+                     context. Beat into the output register or the egress
+                     FIFO, completed line into its register
 8      egress        ``m_axis_tvalid`` high. Completed line into its
                      bank's write buffer
 =====  ============  =====================================================
@@ -159,9 +160,12 @@ Two loops set the timing. The grant loop runs from the step register through
 the per-bank grant to the commit of issue and the bank input registers. It
 closes in one cycle because the requests are registered one-hot masks and
 issue computes its next record state before the grant is known. The stage 7
-loop runs from the context registers through the 8:1 context select, the 2:1
-line select and the per-lane 32:1 byte select back to the context, because a
-short-offset step replicates the line that the step before it produced.
+loop runs from the selected context lines through the 2:1 line select and
+the per-lane 32:1 byte select back to the context, because a short-offset
+step replicates the line that the step before it produced. The 8:1 select
+of the stream's context is made a cycle ahead, with the merge result
+forwarded when the step before is of the same stream, so it stays out of
+the loop.
 
 4. Memory map
 =============
@@ -284,20 +288,31 @@ overwritten. The 5-bit source index of each lane is computed in stage 5, with
 
 A copy step with an offset of 16 or more reads the lines that section 5.2
 gives from their banks, and the OPEN step reads dictionary line 255 the same
-way. The choice between bank data and bypass is made in stage 6 by physical
-address (bank and word), so the same bypass serves window lines and freshly
-loaded dictionary lines. For a read granted in cycle ``g``, the macro is
-read in cycle ``g + 1`` and returns the line if its write was granted before
-``g``. Otherwise the line is, in cycle ``g + 2``, in one of the places below,
-the youngest taking precedence:
+way. The bypass compares physical addresses (bank and word), so the same
+bypass serves window lines and freshly loaded dictionary lines. For a read
+granted in cycle ``g``, the macro is read in cycle ``g + 1`` and returns the
+line if its write was granted before ``g``. Otherwise the line is, in cycle
+``g + 2``, in one of the places below, the youngest taking precedence:
 
 1. the completed-line register of stage 8,
 2. the bank's write buffer, the newer entry first,
-3. the bank input register (write granted in ``g + 1``).
+3. the buffer entry that drained in cycle ``g + 1``.
 
-No other holding register is needed. The context previous line covers line
-``k - 1``, which is the only line of the same stream that the step one cycle
-ahead can be completing.
+Each bank's write buffer is a ring of two entries with head and tail
+pointers. A drained entry keeps its line in place, and the credit rule
+lets no push reach it before the cycle after it drained, so the entry that
+drained in ``g + 1`` still holds its line in ``g + 2``. The bank input
+registers therefore drive only the macro and feed no bypass, which keeps
+every bypass source in the strip below the band.
+
+The choice is made in cycle ``g + 1``, in the strip, for each bank: the
+granted step's read words are compared with the waiting entries and with
+the lines pushed in that cycle, and the completed-line register of cycle
+``g + 2`` is foreseen from the merge stage. The result is registered per
+bank, so stage 6 keeps only an AND-OR select of the macro output or one
+entry in each bank, then across the banks. The context previous line covers
+line ``k - 1``, which is the only line of the same stream that the step one
+cycle ahead can be completing.
 
 5.5 Write buffers
 -----------------
@@ -858,7 +873,10 @@ Each model was also run once with a fault planted, and both faults were
 found. In the configuration model a LOAD that does not wait for a CLOSE in
 flight is accepted while the read of slot 0 by an OPEN is in flight. In the
 pipeline model a bypass without the bank input register returns a stale
-line.
+line. The RTL has since moved that bypass source from the bank input
+register to the buffer entry that drained in the same cycle (section 5.4),
+which holds the same line at the same time, so the model's finding stands
+for it.
 
 12.2 Findings
 -------------
