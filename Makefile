@@ -12,7 +12,7 @@ SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 SDC_FLOW    := constraints/flow.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
-STAGES      := floorplan pdn scan_swap global_place scan_stitch detail_place
+STAGES      := floorplan pdn scan_swap global_place scan_stitch detail_place cts route finish
 
 export PNR_DIR   := $(abspath $(PNR_DIR))
 export NETLIST   := $(abspath $(NETLIST))
@@ -21,7 +21,7 @@ export SDC_SHIFT := $(abspath $(SDC_SHIFT))
 export SDC_FLOW  := $(abspath $(SDC_FLOW))
 
 .DEFAULT_GOAL := all
-.PHONY: all model sim signoff place report picture check_floorplan clean_pnr $(STAGES) FORCE
+.PHONY: all model sim signoff place gds report picture check_floorplan clean_pnr $(STAGES) FORCE
 
 all: report check_floorplan
 
@@ -39,6 +39,9 @@ scan_swap_inputs    := $(PNR_DIR)/pdn.odb
 global_place_inputs := $(PNR_DIR)/scan_swap.odb $(SDC_FILES)
 scan_stitch_inputs  := $(PNR_DIR)/global_place.odb $(SDC_FILES)
 detail_place_inputs := $(PNR_DIR)/scan_stitch.odb $(SDC_FILES)
+cts_inputs          := $(PNR_DIR)/detail_place.odb $(SDC_FILES)
+route_inputs        := $(PNR_DIR)/cts.odb $(SDC_FILES)
+finish_inputs       := $(PNR_DIR)/route.odb $(SDC_FILES)
 
 define stage_rules
 $(PNR_DIR)/$(1).stamp: $($(1)_inputs) flow/settings.tcl flow/$(1).tcl FORCE | $(PNR_DIR)
@@ -70,6 +73,18 @@ $(NETLIST): $(SYN_DIR)/dcmp.v ;
 endif
 
 place: $(PNR_DIR)/placed.def
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/finish.odb
+
+# The layout is streamed from the final DEF with the cells' own GDS.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	@echo "layout: gds"
+	@test -n "$(PYTHON_EXE)" || { echo "layout: PYTHON_EXE is not set" >&2; exit 1; }
+	@$(PYTHON_EXE) flow/gds.py $(PNR_DIR)/final.def $@.tmp > $(PNR_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	@mv -f $@.tmp $@
+
+gds: $(PNR_DIR)/final.gds
 
 # ---------------------------------------------------------------------------
 # Reports and checks
