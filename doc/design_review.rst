@@ -110,13 +110,14 @@ listed in the table below.
 +-----+----------+----------------------------------+--------------------------------+------------------------+
 | ID  | Severity | Failing case                     | Fix                            | Covered by             |
 +=====+==========+==================================+================================+========================+
-| S1  | High     | A match with offset 4 and 2,100  | Short offsets replicate from   | ``+test=short_offset`` |
-|     |          | bytes starts at a line boundary, | the context lines of the       |                        |
-|     |          | with its period in line k - 1.   | stream and read no bank.       |                        |
-|     |          | If each step reads the period    |                                |                        |
-|     |          | from the window, the steps into  |                                |                        |
-|     |          | line k + 128 read the word that  |                                |                        |
-|     |          | line k + 127 has overwritten.    |                                |                        |
+| S1  | High     | A match with offset 3 and length | Short offsets replicate from   | ``+test=short_offset`` |
+|     |          | 4,000 starts at lane 8 of line   | the context lines of the       |                        |
+|     |          | k. If every step reads the       | stream and read no bank.       |                        |
+|     |          | period from line k, the steps    |                                |                        |
+|     |          | after line k + 128 has been      |                                |                        |
+|     |          | written read a period rotated by |                                |                        |
+|     |          | 2,048 mod 3, and the output goes |                                |                        |
+|     |          | wrong with no event.             |                                |                        |
 +-----+----------+----------------------------------+--------------------------------+------------------------+
 | S2  | High     | With ``m_axis_tready`` low for   | Stages 4 to 8 never freeze.    | ``+test=backpressure`` |
 |     |          | more than three cycles, the      | Each step takes an egress      |                        |
@@ -147,5 +148,10 @@ listed in the table below.
 3. Status
 =========
 
-None of the tests and runs named above has been run yet, so no finding is
-closed by a result.
+Every bench run named above passes on the RTL of 0d2e560 with the bench of
+92e03bf (sign-off bench check, 15 of 15 items, with coverage and mutants
+passing), and the figures of R7 are 8 cycles against the 10 allowed. The
+channel density of R8 and the utilization of R10 are recorded for the
+placed design in run records r02 and r03 (channels 11 to 16%, utilization
+53.5 to 54.9%). The SRAM hold slack of R4 after routing is recorded in the
+first routed run, where it is still open.
