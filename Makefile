@@ -32,7 +32,8 @@ all: report check_floorplan
 # A stage is redone when the content of its inputs changes. Each stage has
 # a stamp holding the hashes of its inputs, and the stamp is rewritten only
 # when one of them differs, so a rebuilt but identical database stops the
-# chain there.
+# chain there. A stage reads the common settings and its own file alone, so
+# a change of settings restarts the flow at the stage that they belong to.
 floorplan_inputs    := $(NETLIST) $(SDC_FILES)
 pdn_inputs          := $(PNR_DIR)/floorplan.odb
 scan_swap_inputs    := $(PNR_DIR)/pdn.odb
@@ -44,7 +45,7 @@ route_inputs        := $(PNR_DIR)/cts.odb $(SDC_FILES)
 finish_inputs       := $(PNR_DIR)/route.odb $(SDC_FILES)
 
 define stage_rules
-$(PNR_DIR)/$(1).stamp: $($(1)_inputs) flow/settings.tcl flow/$(1).tcl FORCE | $(PNR_DIR)
+$(PNR_DIR)/$(1).stamp: $($(1)_inputs) flow/settings/common.tcl $(wildcard flow/settings/$(1).tcl) flow/$(1).tcl FORCE | $(PNR_DIR)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
@@ -76,12 +77,15 @@ place: $(PNR_DIR)/placed.def
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/finish.odb
 
-# The layout is streamed from the final DEF with the cells' own GDS.
+# The layout is streamed from the final DEF with the cells' own GDS. Only
+# the SRAM may stay an empty cell, since the platform ships no layout of it.
+GDS_ALLOW_EMPTY := fakeram.*
+
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 	@echo "layout: gds"
 	@test -n "$(PYTHON_EXE)" || { echo "layout: PYTHON_EXE is not set" >&2; exit 1; }
-	@$(PYTHON_EXE) flow/gds.py $(PNR_DIR)/final.def $@.tmp > $(PNR_DIR)/gds.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	@$(PYTHON_EXE) flow/gds.py --allow-empty '$(GDS_ALLOW_EMPTY)' $(PNR_DIR)/final.def $@.tmp \
+	  > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; rm -f $@.tmp; exit 1; }
 	@mv -f $@.tmp $@
 
 gds: $(PNR_DIR)/final.gds
@@ -90,7 +94,7 @@ gds: $(PNR_DIR)/final.gds
 # Reports and checks
 # ---------------------------------------------------------------------------
 
-$(PNR_DIR)/reports/placed_summary.txt: $(PNR_DIR)/detail_place.odb flow/report.tcl $(SDC_FILES)
+$(PNR_DIR)/reports/placed_summary.txt: $(PNR_DIR)/detail_place.odb flow/report.tcl flow/settings/common.tcl $(SDC_FILES)
 	@echo "layout: report"
 	@test -n "$(PNR_BATCH)" || { echo "layout: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
 	@$(PNR_BATCH) flow/report.tcl > $(PNR_DIR)/report.log 2>&1 || { tail -n 20 $(PNR_DIR)/report.log; exit 1; }
@@ -161,3 +165,18 @@ ci_early: $(PNR_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/ci_early
 
 .PHONY: ci ci_function eqcheck_placed ci_early
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole sign-off run and the project's own checks of the routed layout.
+# Every part runs even when an earlier one fails, and the target fails if
+# any did.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in check_metrics check_clock check_scan check_reset; do \
+	  $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(PNR_DIR)/final.def || status=1; \
+	done; \
+	exit $$status

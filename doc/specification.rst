@@ -462,25 +462,35 @@ shift.
 -------------
 
 The core is sized at 56% utilization, counting standard cells and macros over
-the core area on the routed design, with an aspect of 1.6:1, long side
-east-west. Scan flip-flops (SDFHx1, 0.3645 um2 against 0.2916 um2 for
-DFFHQNx1) and repair add 15 to 25% to the synthesized area, so the core is
-sized from the expected final area. The derivation is given by the table
-below. All figures in it are estimates until the first placed run.
+the core area, with an aspect of 1.6:1, long side east-west. Scan
+flip-flops (SDFHx1, 0.3645 um2 against 0.2916 um2 for DFFHQNx1), the clock
+tree and repair add to the synthesized area, so the core is sized from the
+expected final area. The first placed run (r02) grew the cell area by 30%,
+and 5% more is allowed for the tree and hold buffers, so the floorplan
+takes the synthesized area times 1.35. The derivation at the frozen RTL is
+given by the table below.
 
-===============================  ================  ========================
+===============================  ================  ===========================
 Quantity                         Value             Derivation
-===============================  ================  ========================
+===============================  ================  ===========================
 Macro area                       11,236 um2        8 x 16.72 x 84.0 um
-Standard cells, final            9,300 um2         estimate
-Standard cells, synthesized      7,440-8,090 um2   9,300 / 1.25 to / 1.15
-Core area                        36,670 um2        20,536 um2 / 0.56
-Core width x height              242 x 151 um      ``sqrt(1.6 A)``, ``A / W``
-Area left to standard cells      25,306 um2        core less macros
-Mean density outside macros      37%               9,300 / 25,306
-===============================  ================  ========================
+Standard cells, synthesized      7,302 um2         ``make syn`` at 0d2e560
+Standard cells, expected final   9,858 um2         7,302 x 1.35
+Core area, sized                 37,667 um2        21,094 um2 / 0.56
+Core width x height              245.592 x         ``sqrt(1.6 A)`` up to the
+                                 155.520 um        site grid, height up to
+                                                   whole groups of eight rows
+Core area, frozen                38,195 um2        245.592 x 155.520 um
+Die width x height               249.912 x         core and a 2.16 um margin
+                                 159.840 um        on every side (39,946 um2)
+Area left to standard cells      26,959 um2        core less macros
+===============================  ================  ===========================
 
-The core is resized from the first placed run and then frozen with the RTL.
+The placed design at the frozen RTL fills 53.5% of the core (run r03), and
+the first routed run 56.1% after global routing and repair (run r04). The
+RTL was frozen at 0d2e560, and the core and die sizes above are frozen
+with it. From then on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 8.2 Bank band
 -------------
