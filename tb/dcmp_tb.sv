@@ -123,6 +123,7 @@ module dcmp_tb;
   bit          check_first_beat = 1;
   int          reset_count = 0;
   int          first_beats = 0;
+  bit          powered_up = 0;
 
   // Egress and events
   out_beat_t   expected_beats[$];
@@ -232,6 +233,12 @@ module dcmp_tb;
       high_edges = 0;
     end else if (high_edges < 1000) begin
       high_edges++;
+    end
+
+    // Flops start in any state, so the ports are judged only once the
+    // power-up reset has acted
+    if (!rst_n && low_edges >= 4) begin
+      powered_up = 1;
     end
 
     // Nothing transfers while the synchronized reset is asserted
@@ -361,7 +368,7 @@ module dcmp_tb;
       present_cycle = cycle;
     end
 
-    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready && powered_up) begin
       compare_beat();
     end
 
@@ -465,7 +472,7 @@ module dcmp_tb;
   // The model gives an event when it takes the beat that causes it, so an
   // event that the model does not expect yet came too early or not at all.
   function automatic void event_edge();
-    if (evt_valid !== 1'b1) begin
+    if (evt_valid !== 1'b1 || !powered_up) begin
       return;
     end
     events_seen++;
