@@ -11,11 +11,12 @@ Each run that decided something has a record in this folder. The table below
 lists every run, newest last. Times are in ps, areas in um2, and a dash marks
 a figure that the stage reached does not give.
 
-===  =================  ==================  ==========  =======  =========  ========  ===  =====  ===========================
-Run  Stage reached       WNS (SS)    TNS      Hold       Overflow  DRC  Area   Record
-===  ==================  ==========  =======  =========  ========  ===  =====  ===========================
-r01  Synthesis           +11 (est.)  --       --         --        --   7,545  ``r01_first_synthesis.rst``
-r02  Detailed placement  -174.7      -1185.3  +7.1       --        --   9,906  ``r02_first_placement.rst``
-r03  Detailed placement  0 (+53.0)   0        +13.0      --        --   9,208  ``r03_bypass_in_strip.rst``
-r04  Routed, GDS         -224.6      -15743   -0.5 (FF)  0         35   --     ``r04_first_route.rst``
-===  ==================  ==========  =======  =========  ========  ===  =====  ===========================
+===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
+Run  Stage reached       WNS (SS)    TNS      Hold       Overflow  DRC  Area    Record
+===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
+r01  Synthesis           +11 (est.)  --       --         --        --   7,545   ``r01_first_synthesis.rst``
+r02  Detailed placement  -174.7      -1185.3  +7.1       --        --   9,906   ``r02_first_placement.rst``
+r03  Detailed placement  0 (+53.0)   0        +13.0      --        --   9,208   ``r03_bypass_in_strip.rst``
+r04  Routed, GDS         -224.6      -15743   -0.5 (FF)  0         35   --      ``r04_first_route.rst``
+r05  Whole sign-off      -213.7      -14210   -3.6 (FF)  0         35   10,012  ``r05_first_signoff.rst``
+===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
