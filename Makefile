@@ -75,7 +75,10 @@ endif
 
 place: $(PNR_DIR)/placed.def
 
+# The finishing stage writes these beside its database. The recipe makes
+# make look at them again, so that the GDS follows a new final DEF.
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/finish.odb
+	@test -f $@
 
 # The layout is streamed from the final DEF with the cells' own GDS. Only
 # the SRAM may stay an empty cell, since the platform ships no layout of it.

@@ -2,7 +2,8 @@
 # cts.tcl : clock tree, SRAM clock offset and repair
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/cts.tcl
 
 open_stage_corners detail_place
 read_constraints $::env(SDC_FLOW)
@@ -51,6 +52,45 @@ clock_tree_synthesis \
 
 file mkdir $pnr_dir/reports
 report_cts -out_file $pnr_dir/reports/cts.rpt
+
+# ---------------------------------------------------------------------------
+# Root delay stages
+# ---------------------------------------------------------------------------
+
+# The stages go in front of each load of the root net, beside it, so that
+# the root net keeps its reach across the block and an SRAM driver can
+# still tap it near its bank.
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+set root_net [[$root_buffer findITerm Y] getNet]
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+foreach load $root_loads {
+  lassign [[$load getInst] getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set pin_name [[$load getInst] getName]/[[$load getMTerm] getName]
+  for {set stage 0} {$stage < $root_delay_stages} {incr stage} {
+    insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name clock_root_delay -net_name clock_root_delay
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay_cell [$iterm getInst]
+      }
+    }
+    [$load getNet] setSigType CLOCK
+    [[$delay_cell findITerm A] getNet] setSigType CLOCK
+    set_dont_touch [get_cells [$delay_cell getName]]
+  }
+}
+detailed_placement
+puts "cts: $root_delay_stages delay stages before each of [llength $root_loads] loads of [$root_net getName]"
 
 # ---------------------------------------------------------------------------
 # Tree nets
@@ -261,15 +301,12 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-
-# A second pass under the raised uncertainty pads only the SRAM inputs that
-# the offset left short.
+# Hold is repaired in one pass with the SRAM inputs under the raised
+# uncertainty. A second pass for the SRAMs alone at zero margin also padded
+# every narrow end of the block (2,250 of them, 1,453 buffers).
 estimate_parasitics -placement
 raise_ram_hold_uncertainty
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 restore_ram_hold_uncertainty
 detailed_placement
 check_placement -verbose
@@ -281,6 +318,7 @@ check_placement -verbose
 global_connect
 check_macros cts
 check_supply_pins cts
+check_port_buffers cts
 
 estimate_parasitics -placement
 raise_ram_hold_uncertainty

@@ -2,18 +2,25 @@
 # detail_place.tcl : repair, legalization and placed DEF
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
 
 open_stage scan_stitch
 read_constraints $::env(SDC_FLOW)
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+buffer_every_port detail_place
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin 20
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 
@@ -28,7 +35,8 @@ detailed_placement
 # Setup repair leaves some nets over the slew limit, so the electrical
 # repair runs once more.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+buffer_every_port detail_place
 detailed_placement
 optimize_mirroring
 check_placement -verbose

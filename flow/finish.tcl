@@ -2,7 +2,8 @@
 # finish.tcl : filler, final database, DEF, netlist and timing
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/finish.tcl
 
 open_stage_corners route
 set ::clock_tree_built 1

@@ -2,7 +2,8 @@
 # floorplan.tcl : core outline, bank band, regions, taps and pins
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/floorplan.tcl
 
 read_libraries
 read_verilog $::env(NETLIST)

@@ -2,13 +2,20 @@
 # gds.py : GDS of the routed block from its DEF
 # ============================================================================
 
+import argparse
 import os
 import re
 import sys
 
 import klayout.db as db
 
-def_file, gds_file = sys.argv[1:3]
+parser = argparse.ArgumentParser()
+parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
+parser.add_argument("def_file")
+parser.add_argument("gds_file")
+arguments = parser.parse_args()
+def_file = arguments.def_file
+gds_file = arguments.gds_file
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # Layer map and DEF options of the platform
@@ -28,8 +35,6 @@ lefdef.lef_files = [
 lefdef.read_lef_with_def = False
 
 # Cell layouts
-# Every cell takes the kit's own layout. The platform ships no layout for
-# the SRAM, so it stays an empty cell, as in the stock flow.
 cell_layouts = []
 for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
     layout = db.Layout()
@@ -44,7 +49,7 @@ block.read(def_file, options)
 top = block.top_cell()
 
 # Cells without layout
-allowed_empty = re.compile(r"fakeram.*")
+allowed_empty = re.compile(arguments.allow_empty)
 empty = []
 for cell in block.each_cell():
     if cell.cell_index() == top.cell_index():

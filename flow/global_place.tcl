@@ -2,10 +2,44 @@
 # global_place.tcl : first timing-driven global placement
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/global_place.tcl
 
 open_stage scan_swap
 read_constraints $::env(SDC_FLOW)
+
+# ---------------------------------------------------------------------------
+# Channel mouths
+# ---------------------------------------------------------------------------
+
+# Under each channel the nets of its two banks turn down through the write
+# buffer strip to the centre. Global routing ran to 143% at the strip's
+# lower edge below channel 1, where the placer packed the bypass logic and
+# the repair buffers of the channel registers. The density there is held
+# down for this placement only, because a blockage would cover the taps,
+# which the legalizer refuses.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set strip [lindex [[$block findRegion buffer_strip] getBoundaries] 0]
+set strip_bottom [expr {double([$strip yMin]) / $dbu}]
+set blockages {}
+foreach region [$block getRegions] {
+  if {![string match channel_* [$region getName]]} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  lappend blockages [create_blockage -max_density $mouth_density -region [list \
+    [expr {double([$box xMin]) / $dbu - $mouth_margin}] [expr {$strip_bottom - $mouth_depth}] \
+    [expr {double([$box xMax]) / $dbu + $mouth_margin}] [expr {double([$box yMin]) / $dbu}]]]
+}
+if {[llength $blockages] == 0} {
+  error "global_place: no channel regions found"
+}
+
+# The strip's lower edge between the channels is nearly as crowded.
+lappend blockages [create_blockage -max_density $edge_density -region [list \
+  [expr {double([$strip xMin]) / $dbu}] [expr {$strip_bottom - $edge_depth}] \
+  [expr {double([$strip xMax]) / $dbu}] [expr {$strip_bottom + $edge_height}]]]
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -16,6 +50,10 @@ global_placement \
   -routability_driven \
   -density $place_density \
   -random_seed $place_seed
+
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ---------------------------------------------------------------------------
 # Macro and supply checks

@@ -2,7 +2,8 @@
 # pdn.tcl : power grid from the rails to the M9 pins
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/pdn.tcl
 
 open_stage floorplan
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 # picture.tcl : layout image of a stage's DEF
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -2,7 +2,7 @@
 # report.tcl : placed timing and utilization at the slow corner
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
 
 open_stage detail_place
 read_constraints $::env(SDC_FUNC)

@@ -2,7 +2,8 @@
 # route.tcl : global routing, repair and detailed routing
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/route.tcl
 
 open_stage_corners cts
 set ::clock_tree_built 1
@@ -17,52 +18,83 @@ file mkdir $pnr_dir/reports
 # Global routing
 # ---------------------------------------------------------------------------
 
+# Overflow is read from the congestion report. Its capacities are those
+# left after the layer adjustment, so an edge counts as short of tracks
+# only where the usage passes the unadjusted capacity.
+proc congestion_figures {report_file} {
+  set edges 0
+  set short 0
+  if {[file exists $report_file]} {
+    set file [open $report_file]
+    foreach line [split [read $file] \n] {
+      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+        incr edges
+        if {$usage > $capacity / (1.0 - $::route_adjustment)} {
+          incr short
+        }
+      }
+    }
+    close $file
+  }
+  return [list $edges $short]
+}
+
+set congestion_report $pnr_dir/reports/route_congestion.rpt
 set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer $route_adjustment
-global_route \
-  -congestion_report_file $pnr_dir/reports/route_congestion.rpt \
-  -verbose
+global_route -congestion_report_file $congestion_report -verbose
+lassign [congestion_figures $congestion_report] edges short
+puts "route: first global route has $edges edges over the adjusted capacity, $short short of tracks"
 
 # ---------------------------------------------------------------------------
 # Repair on global routes
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-
 raise_ram_hold_uncertainty
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 restore_ram_hold_uncertainty
 
 detailed_placement
 check_placement -verbose
 
-# The repairs moved and added cells, so the nets they touched are routed
-# again before the detailed route.
-global_route \
-  -congestion_report_file $pnr_dir/reports/route_congestion.rpt \
-  -verbose
+# The repairs moved and added cells, so every net is routed again before
+# the detailed route, and the result must leave no edge short of tracks.
+global_route -congestion_report_file $congestion_report -verbose
+lassign [congestion_figures $congestion_report] edges short
 estimate_parasitics -global_routing
-report_stage global_route
+report_stage global_route [list overflow_edges $edges short_edges $short]
+if {$short > 0} {
+  write_db $pnr_dir/route_failed.odb
+  error "route: $short global routing edges are short of tracks"
+}
 
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------
 
+set drc_report $pnr_dir/reports/route_drc.rpt
+file delete -force $drc_report
 detailed_route \
-  -output_drc $pnr_dir/reports/route_drc.rpt \
+  -output_drc $drc_report \
   -bottom_routing_layer $signal_bottom_layer \
   -top_routing_layer $signal_top_layer \
+  -droute_end_iter $route_iterations \
   -or_seed $route_seed \
   -verbose 1
 
-# The router can stop with a few markers left in crowded places, which
-# the finishing pass mends where it can. Any that remain stop the flow.
-set violations [finish_route]
-if {$violations > 0} {
+# Every marker left in the router's report stops the flow. A route that
+# wrote no report at all counts as failed too.
+if {![file exists $drc_report]} {
+  error "route: the router wrote no report of its markers"
+}
+set file [open $drc_report]
+set markers [regexp -all {violation type:} [read $file]]
+close $file
+if {$markers > 0} {
   write_db $pnr_dir/route_failed.odb
-  error "route: $violations routing violations remain"
+  error "route: $markers routing markers remain, listed in [file tail $drc_report]"
 }
 
 # ---------------------------------------------------------------------------
@@ -71,14 +103,13 @@ if {$violations > 0} {
 
 global_connect
 check_supply_pins route
+check_port_buffers route
 set antenna_count [check_antennas -report_file $pnr_dir/reports/route_antenna.rpt]
 puts "route: $antenna_count antenna violations"
-set wiring_faults [check_wiring]
-puts "route: $wiring_faults wiring faults"
 
 estimate_parasitics -global_routing
 raise_ram_hold_uncertainty
 report_ram_clocks $pnr_dir/reports/route_ram_clock.rpt
 restore_ram_hold_uncertainty
-report_stage route
+report_stage route [list overflow_edges $edges short_edges $short markers $markers]
 save_stage route

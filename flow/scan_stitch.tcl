@@ -2,7 +2,8 @@
 # scan_stitch.tcl : scan chains by location and scan_en tree
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/scan_stitch.tcl
 
 open_stage global_place
 set block [ord::get_db_block]
@@ -53,6 +54,18 @@ proc serpentine {points band_height upward} {
   return $order
 }
 
+# Within a chain the flops of each clock gate, and those of the free tree,
+# follow one another in a single run. A chain by location alone changed
+# branch at most links, and the skew between gated and free branches left
+# 700 shift paths short of hold after the tree.
+proc clock_runs {members} {
+  set runs [dict create]
+  foreach inst $members {
+    dict lappend runs [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  return [concat {*}[dict values $runs]]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set band_height [expr {round(10.0 * $dbu)}]
 set flops [lsort -integer -index 0 $flops]
@@ -65,7 +78,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order [concat \
     [serpentine [lrange $strip 0 [expr {$half - 1}]] $band_height 1] \
     [serpentine [lrange $strip $half end] $band_height 0]]
-  lappend chains [lmap point $order {lindex $point 2}]
+  lappend chains [clock_runs [lmap point $order {lindex $point 2}]]
 }
 
 # ---------------------------------------------------------------------------
@@ -154,7 +167,11 @@ puts "scan_stitch: $removed_ties tie cells removed"
 # Leaf buffers drive small clusters found by recursive bisection, and a
 # second level drives the leaves. Both levels are kept from timing repair,
 # which would otherwise fold them into its own buffering, and only the net
-# from the port stays free.
+# from the port stays free. Pins are clustered within their placement group,
+# and each buffer joins the group of its pins. A buffer of the channel
+# registers that stood outside the fence was legalized to the channel
+# mouth, where twenty of them crowded the routing and drove SE pins at up
+# to 300 ps.
 proc bisect {points size} {
   if {[llength $points] <= $size} {
     return [list $points]
@@ -188,15 +205,22 @@ set buffer_master [$db findMaster $scan_en_buffer]
 set buffer_count 0
 set tree_cells {}
 proc add_tree_level {parent_net size level} {
-  set points {}
+  set groups [dict create]
   foreach iterm [$parent_net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
       lassign [$inst getLocation] x y
-      lappend points [list $x $y $iterm]
+      dict lappend groups [$inst getGroup] [list $x $y $iterm]
     }
   }
-  foreach cluster [bisect $points $size] {
+  set clusters {}
+  dict for {group points} $groups {
+    foreach cluster [bisect $points $size] {
+      lappend clusters [list $group $cluster]
+    }
+  }
+  foreach entry $clusters {
+    lassign $entry group cluster
     set sum_x 0
     set sum_y 0
     foreach point $cluster {
@@ -215,6 +239,9 @@ proc add_tree_level {parent_net size level} {
     lappend ::tree_cells $buffer $net
     $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
   }
 }
 

@@ -2,7 +2,8 @@
 # scan_swap.tcl : flip-flops replaced by scan flip-flops
 # ============================================================================
 
-source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings/common.tcl
+source [file dirname [info script]]/settings/scan_swap.tcl
 
 open_stage pdn
 set block [ord::get_db_block]
