@@ -19,4 +19,10 @@ r02  Detailed placement  -174.7      -1185.3  +7.1       --        --   9,906   
 r03  Detailed placement  0 (+53.0)   0        +13.0      --        --   9,208   ``r03_bypass_in_strip.rst``
 r04  Routed, GDS         -224.6      -15743   -0.5 (FF)  0         35   --      ``r04_first_route.rst``
 r05  Whole sign-off      -213.7      -14210   -3.6 (FF)  0         35   10,012  ``r05_first_signoff.rst``
+r06  Whole sign-off      +31.7       0        +9.4 (FF)  0         0    9,777   ``r06_second_pass.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
+
+``signoff.csv`` is generated: the sign-off command wrote it with
+``signoff run signoff/dcmp.toml --record`` in run r06, and its record check
+holds every later whole run to those figures within 2%. It is written anew
+only by running that command again; it is not edited by hand.
