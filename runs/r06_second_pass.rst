@@ -160,14 +160,30 @@ checks gave::
     reset_x PASS: control outputs known from cycle 3 of reset to 64 cycles
     after it
 
+Further DRC draws
+=================
+
+The DRC check draws 80 of the die's 400 windows of 10 um at random. It was
+run four more times on the rebuilt layout, alone, with seeds 2 to 5
+(``signoff run signoff/dcmp.toml --only drc --seed N``), each taking about
+32 minutes with the four runs side by side. Every draw passed::
+
+    PASS  drc  3 of 3 items passed   (seeds 2, 3, 4 and 5)
+          note: 57183 to 62405 markers lie in 11 to 15 rules that stock
+                blocks break too, and are not judged
+
+Counted by the position of each window's layout, the five draws together
+covered 202 distinct windows, about half of the die. The other windows
+were not checked.
+
 Open after this run
 ===================
 
 * The hold and transition ECO of revision B0 on the routed database has
   not been started. Hold at FF has 9.4 ps of margin and the worst slew
   147.6 ps against 150 ps, so both targets are met with little room.
-* The DRC deck ran on 80 of 400 windows; the other windows were not
-  checked in this run.
+* DRC was checked on 202 of the 400 windows over five draws; the other
+  windows were not checked.
 * LVS traced metal to pins; no device-level LVS was run.
 * 52 compare points of the RTL check rest on random simulation.
 * The sustained workload gives 912 beats per 1,000 cycles against the
