@@ -94,6 +94,48 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 gds: $(PNR_DIR)/final.gds
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The views follow the content of the final database and the constraints,
+# as the layout stages do. Each timing model and each mode's constraints
+# are written in a session of their own.
+VIEW_DIR    := $(BUILD)/views
+views_inputs := $(PNR_DIR)/finish.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/final.def \
+  $(SDC_FILES) flow/settings/common.tcl flow/views_model.tcl flow/views_sdc.tcl
+
+$(VIEW_DIR):
+	mkdir -p $@
+
+$(VIEW_DIR)/views.stamp: $(views_inputs) FORCE | $(VIEW_DIR)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(VIEW_DIR)/dcmp.lib.done: $(VIEW_DIR)/views.stamp
+	@echo "views: timing models, LEF, SPEF, constraints"
+	@test -n "$(PNR_BATCH)" || { echo "views: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
+	@for corner in ss ff; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) $(PNR_BATCH) flow/views_model.tcl \
+	    > $(VIEW_DIR)/model_$$corner.log 2>&1 || { tail -n 20 $(VIEW_DIR)/model_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEW_DIR)) $(PNR_BATCH) flow/views_sdc.tcl \
+	    > $(VIEW_DIR)/sdc_$$mode.log 2>&1 || { tail -n 20 $(VIEW_DIR)/sdc_$$mode.log; exit 1; }; \
+	done
+	@cp -f $(PNR_DIR)/final.gds $(VIEW_DIR)/dcmp.gds
+	@cp -f $(PNR_DIR)/final.v $(VIEW_DIR)/dcmp.v
+	@cp -f $(PNR_DIR)/final.def $(VIEW_DIR)/dcmp.def
+	@for view in dcmp.gds dcmp.lef dcmp_ss.lib dcmp_ff.lib dcmp.v dcmp.def dcmp.spef dcmp_func.sdc dcmp_shift.sdc; do \
+	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view is missing or empty" >&2; exit 1; }; \
+	done
+	@touch $@
+	@ls -l $(VIEW_DIR) | grep ' dcmp'
+
+views: $(VIEW_DIR)/dcmp.lib.done
+
+.PHONY: views
+
+# ---------------------------------------------------------------------------
 # Reports and checks
 # ---------------------------------------------------------------------------
 

@@ -3,7 +3,11 @@
 # ============================================================================
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing model is written without the input driver, since the
+# model would count it into every arc and the top adds its own.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets against the mean clock arrival
