@@ -3,9 +3,9 @@
    r06_second_pass.rst : second back-end pass and whole sign-off run
    ===========================================================================
 
-=============================================
+==================================================
 r06 Second back-end pass, whole sign-off (2d1a3b0)
-=============================================
+==================================================
 
 The frozen RTL of 0d2e560 was synthesized and taken to GDS from an empty
 ``build/`` with ``make gds`` at commit 2d1a3b0, in 2 minutes 23 seconds on
