@@ -94,6 +94,31 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 gds: $(PNR_DIR)/final.gds
 
 # ---------------------------------------------------------------------------
+# B0 stepping
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the finished A0 database, whose stages stay as they
+# are, and writes the B0 views and its change list into build/eco.
+ECO_DIR    := $(BUILD)/eco
+export ECO_DIR := $(abspath $(ECO_DIR))
+eco_inputs := $(PNR_DIR)/finish.odb $(SDC_FILES) flow/settings/route.tcl flow/settings/finish.tcl
+
+$(eval $(call stage_rules,eco))
+
+$(ECO_DIR)/b0.def $(ECO_DIR)/b0.v: $(PNR_DIR)/eco.odb
+	@test -f $@
+
+$(ECO_DIR)/b0.gds: $(ECO_DIR)/b0.def flow/gds.py
+	@echo "layout: b0 gds"
+	@$(PYTHON_EXE) flow/gds.py --allow-empty '$(GDS_ALLOW_EMPTY)' $< $@.tmp \
+	  > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; rm -f $@.tmp; exit 1; }
+	@mv -f $@.tmp $@
+
+b0: $(ECO_DIR)/b0.gds
+
+.PHONY: b0
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
