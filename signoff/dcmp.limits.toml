@@ -62,3 +62,8 @@ min = 900
 [[goal]]
 figure = "bench_first_beat_cycles"
 max = 10
+
+# Outline at 56% utilization, from the RTL freeze: die 249.912 x 159.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 40000
