@@ -21,6 +21,7 @@ r04  Routed, GDS         -224.6      -15743   -0.5 (FF)  0         35   --      
 r05  Whole sign-off      -213.7      -14210   -3.6 (FF)  0         35   10,012  ``r05_first_signoff.rst``
 r06  Whole sign-off      +31.7       0        +9.4 (FF)  0         0    9,777   ``r06_second_pass.rst``
 r07  B0 ECO, routed      +22.8       0        +3.7 (FF)  0         --   --      ``r07_b0_eco_trial.rst``
+r08  Detailed placement  0 (+17.0)   0        --         --        --   9,536   ``r08_placement.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
 ``signoff.csv`` is generated: the sign-off command wrote it with

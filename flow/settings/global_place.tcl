@@ -4,9 +4,8 @@
 
 set place_density         0.62
 
-# The placed WNS moves by up to 450 ps between seeds, through the bypass
-# from the bank input registers to the line registers. Seed 1 was the best
-# of the three tried.
+# Seeds 1 to 3 place within 25 ps of each other, on paths into the
+# scheduler (run r08).
 set place_seed            1
 
 # ---------------------------------------------------------------------------
