@@ -126,7 +126,9 @@ puts "cts: [dict size $parent_net] nets in the ungated tree"
 # tree nets early enough to give the offset. Each SRAM therefore gets a
 # buffer beside its pin, in the upper channel that is otherwise kept empty,
 # and a driver that stands where it taps the tree. A tap wire from the tree
-# to the pin broke the clock slew limit.
+# to the pin broke the clock slew limit, and so did a feed from a tap near
+# the root to the buffer (88 ps at SS after extraction), so a repeater
+# stands halfway along the feed.
 proc region_group_at {x y} {
   foreach group [[ord::get_db_block] getGroups] {
     set region [$group getRegion]
@@ -156,11 +158,13 @@ proc add_clock_cell {name master x y} {
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 set core          [$block getCoreArea]
 set buffer_master [$db findMaster $ram_clock_buffer]
+set repeater_master [$db findMaster $ram_clock_repeater]
 set driver_master [$db findMaster [lindex $ram_clock_drivers 0]]
 set halo          [expr {round($macro_halo * $dbu)}]
 
-set ram_buffers [dict create]
-set ram_drivers [dict create]
+set ram_buffers   [dict create]
+set ram_repeaters [dict create]
+set ram_drivers   [dict create]
 foreach ram $rams {
   set name [$ram getName]
   set pin_box [[$ram findITerm $ram_clock_pin] getBBox]
@@ -175,19 +179,24 @@ foreach ram $rams {
   set foot [expr {[$ram_box yMin] - 4 * $row_height}]
 
   set prefix [string range $name 0 [string last . $name]]
-  set buffer [add_clock_cell ${prefix}ram_clock_buffer $buffer_master $x $y]
-  set driver [add_clock_cell ${prefix}ram_clock_driver $driver_master $x $foot]
+  set buffer   [add_clock_cell ${prefix}ram_clock_buffer $buffer_master $x $y]
+  set repeater [add_clock_cell ${prefix}ram_clock_repeater $repeater_master $x $foot]
+  set driver   [add_clock_cell ${prefix}ram_clock_driver $driver_master $x $foot]
 
-  set feed [odb::dbNet_create $block ${prefix}ram_clock_feed]
-  set net  [odb::dbNet_create $block ${prefix}ram_clock]
-  foreach clock_net [list $feed $net] {
+  set feed  [odb::dbNet_create $block ${prefix}ram_clock_feed]
+  set relay [odb::dbNet_create $block ${prefix}ram_clock_relay]
+  set net   [odb::dbNet_create $block ${prefix}ram_clock]
+  foreach clock_net [list $feed $relay $net] {
     $clock_net setSigType CLOCK
   }
   [$driver findITerm Y] connect $feed
-  [$buffer findITerm A] connect $feed
+  [$repeater findITerm A] connect $feed
+  [$repeater findITerm Y] connect $relay
+  [$buffer findITerm A] connect $relay
   [$buffer findITerm Y] connect $net
   [$ram findITerm $ram_clock_pin] connect $net
   dict set ram_buffers $name $buffer
+  dict set ram_repeaters $name $repeater
   dict set ram_drivers $name $driver
 }
 detailed_placement
@@ -202,7 +211,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 raise_ram_hold_uncertainty
 
 # The driver is put beside the pin of the tap net nearest to the bank.
-proc try_tap {driver buffer net master_name inputs} {
+proc try_tap {driver repeater buffer net master_name inputs} {
   set input [$driver findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
@@ -219,10 +228,14 @@ proc try_tap {driver buffer net master_name inputs} {
   }
   $input connect $net
   $driver swapMaster [[ord::get_db] findMaster $master_name]
+  lassign [$driver getLocation] driver_x driver_y
+  $repeater setLocation [expr {($driver_x + $buffer_x) / 2}] [expr {($driver_y + $buffer_y) / 2}]
   estimate_parasitics -placement
   set slack [worst_hold $inputs]
-  set slew [expr {max([get_property [get_pins [$driver getName]/A] slew_max],
-                      [get_property [get_pins [$buffer getName]/A] slew_max])}]
+  set slew 0.0
+  foreach pin [list [$driver getName]/A [$repeater getName]/A [$buffer getName]/A [$buffer getName]/Y] {
+    set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+  }
   puts [format "cts: %s tap %s %s hold %.1f ps, slew %.1f ps" \
     [$driver getName] [$net getName] $master_name $slack $slew]
   return [list $slack $slew]
@@ -255,7 +268,7 @@ foreach ram $rams {
   set best {}
   foreach candidate $candidates {
     foreach master_name $ram_clock_drivers {
-      lassign [try_tap $driver [dict get $ram_buffers $name] $candidate $master_name $inputs] slack slew
+      lassign [try_tap $driver [dict get $ram_repeaters $name] [dict get $ram_buffers $name] $candidate $master_name $inputs] slack slew
       if {$slew <= $ram_tap_max_slew && ([llength $best] == 0 || $slack > [lindex $best 0])} {
         set best [list $slack $candidate $master_name]
       }
@@ -274,12 +287,12 @@ foreach ram $rams {
   # Where no tap gives the target, the best one is kept and hold repair
   # pads the rest of the shortfall at the SRAM inputs.
   lassign $best slack candidate master_name
-  try_tap $driver [dict get $ram_buffers $name] $candidate $master_name $inputs
+  try_tap $driver [dict get $ram_repeaters $name] [dict get $ram_buffers $name] $candidate $master_name $inputs
   if {$slack < $ram_hold_target} {
     puts [format "cts: %s falls short of %d ps of hold slack by the clock alone (%.1f ps)" \
       $name $ram_hold_target $slack]
   }
-  foreach inst [list $driver [dict get $ram_buffers $name]] {
+  foreach inst [list $driver [dict get $ram_repeaters $name] [dict get $ram_buffers $name]] {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }

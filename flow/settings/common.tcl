@@ -427,10 +427,11 @@ proc mean_arrival {pins property} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# The net two buffers up from the SRAM clock pin is its tap on the tree.
+# The tap on the tree is the first net up from the SRAM clock pin that is
+# not one of the bank's own clock nets.
 proc ram_clock_tap {ram} {
   set net [[$ram findITerm $::ram_clock_pin] getNet]
-  for {set level 0} {$level < 2} {incr level} {
+  while {[string match *ram_clock* [$net getName]]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set net [[[$iterm getInst] findITerm A] getNet]
