@@ -210,6 +210,25 @@ read_constraints $::env(SDC_FLOW)
 set_wire_rc -clock -layer $clock_wire_layer
 raise_ram_hold_uncertainty
 
+# The repeater stands in the bank's channel, beside its buffer, halfway
+# up from the driver. A point halfway on the straight line lay inside a
+# bank, and legalizing moved the repeater so far that the relay to the
+# buffer read 82 ps.
+proc place_repeater {repeater driver_y buffer_x buffer_y} {
+  set core_y [[[ord::get_db_block] getCoreArea] yMin]
+  set y [expr {($driver_y + $buffer_y) / 2}]
+  set y [expr {$core_y + ($y - $core_y) / $::row_height * $::row_height}]
+  $repeater setLocation $buffer_x $y
+  set group [$repeater getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $repeater
+  }
+  set group [region_group_at [expr {$buffer_x + [[$repeater getMaster] getWidth] / 2}] [expr {$y + $::row_height / 2}]]
+  if {$group ne "NULL"} {
+    $group addInst $repeater
+  }
+}
+
 # The driver is put beside the pin of the tap net nearest to the bank.
 proc try_tap {driver repeater buffer net master_name inputs} {
   set input [$driver findITerm A]
@@ -229,7 +248,7 @@ proc try_tap {driver repeater buffer net master_name inputs} {
   $input connect $net
   $driver swapMaster [[ord::get_db] findMaster $master_name]
   lassign [$driver getLocation] driver_x driver_y
-  $repeater setLocation [expr {($driver_x + $buffer_x) / 2}] [expr {($driver_y + $buffer_y) / 2}]
+  place_repeater $repeater $driver_y $buffer_x $buffer_y
   estimate_parasitics -placement
   set slack [worst_hold $inputs]
   set slew 0.0

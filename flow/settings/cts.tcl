@@ -24,9 +24,9 @@ set ram_clock_repeater    BUFx12f_ASAP7_75t_L
 set ram_clock_drivers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
                            BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ram_hold_target       25
-# Extraction read the feed's slew up to 18% above the placement estimate
-# that chose the tap, so the estimate is held to 68 ps against 80.
-set ram_tap_max_slew      68
+# Extraction read the feed's slew up to 25% above the placement estimate
+# that chose the tap, so the estimate is held to 62 ps against 80.
+set ram_tap_max_slew      62
 
 # The tree's root net is the earliest tap, and there the SRAM path has
 # still two buffers and the long feed to the band against five levels of
