@@ -63,7 +63,7 @@ SIGNOFF_DIR ?= $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 syn: $(SYN_DIR)/dcmp.v
 
-$(SYN_DIR)/dcmp.v: tools/syn.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(LIB_SS)
+$(SYN_DIR)/dcmp.v: tools/syn.tcl $(RTL_FILES) $(filter-out %_b0.sdc,$(wildcard constraints/*.sdc)) $(LIB_SS)
 	rm -rf $(SYN_DIR)/stages
 	mkdir -p $(SYN_DIR)
 	SYN_DIR=$(SYN_DIR) SYN_RTL="$(RTL_FILES)" SYN_SDC=$(SYN_SDC) SYN_SDC_DIR=$(SIGNOFF_DIR) \
