@@ -177,9 +177,6 @@ picture: $(PNR_DIR)/placed.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
-check_floorplan: $(PNR_DIR)/placed.def
-	CHECK_DEF=$(abspath $<) openroad -no_splash -exit scripts/check_floorplan.tcl
-
 clean_pnr:
 	rm -rf $(PNR_DIR)
 
@@ -214,7 +211,48 @@ check_metrics: $(CHECK_LAYOUT)
 check_clock: $(CHECK_LAYOUT)
 	METRICS_LAYOUT=$(CHECK_LAYOUT) $(PNR_BATCH) scripts/clock_tree.tcl
 
-.PHONY: check_metrics check_clock
+# The floorplan check reads a DEF only.
+check_floorplan: $(CHECK_LAYOUT)
+	CHECK_DEF=$(abspath $<) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Clock network transition at SS and FF, each corner in a session of its
+# own, on a routed layout. Its parasitics come from OpenROAD's extraction,
+# the one that sign-off runs, because the layout tool's own extraction read
+# the transition at the far end of the long SRAM clock feeds up to 18 ps
+# lower. CLOCK_SPEF can name a SPEF instead, with % standing for SS or FF.
+CLOCK_CORNERS ?= ss ff
+CLOCK_SPEF    ?=
+
+check_clock_slew: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/clock_slew
+	@spef='$(CLOCK_SPEF)'; \
+	if [ -z "$$spef" ]; then \
+	  spef=$(CHECK_DIR)/clock_slew/extracted.spef; \
+	  CLOCK_LAYOUT=$(CHECK_LAYOUT) CLOCK_SPEF=$$spef openroad -no_splash -exit scripts/extract.tcl \
+	    > $(CHECK_DIR)/clock_slew/extract.log 2>&1 || { tail -n 20 $(CHECK_DIR)/clock_slew/extract.log; exit 1; }; \
+	fi; \
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECK_DIR)/clock_slew/$$corner.log; \
+	  CLOCK_LAYOUT=$(CHECK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_DIR=$(CHECK_DIR)/clock_slew \
+	    $(PNR_BATCH) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $$log; \
+	  grep -Eq '^(PASS|FAIL)  clock_slew_' $$log || tail -n 20 $$log; \
+	  grep -q '^PASS  clock_slew_' $$log || status=1; \
+	done; \
+	exit $$status
+
+# A damaged copy of a layout, for the faults of the sign-off configuration.
+# Each fault writes it over the layout that its check reads, in the copy of
+# the project that the fault runs in.
+fault_layout:
+	@test -n "$(FAULT)" -a -n "$(FAULT_INPUT)" -a -n "$(FAULT_OUTPUT)" \
+	  || { echo "fault_layout: give FAULT, FAULT_INPUT and FAULT_OUTPUT" >&2; exit 1; }
+	@FAULT=$(FAULT) FAULT_INPUT=$(FAULT_INPUT) FAULT_OUTPUT=$(FAULT_OUTPUT) $(PNR_BATCH) tests/faults/layout_faults.tcl \
+	  > $(FAULT_OUTPUT).log 2>&1 || { tail -n 20 $(FAULT_OUTPUT).log; exit 1; }
+	@grep '^layout_faults:' $(FAULT_OUTPUT).log
+
+.PHONY: check_metrics check_clock check_floorplan check_clock_slew fault_layout
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -1,9 +1,10 @@
 # ============================================================================
-# layout_faults.tcl : faulty layout copies for the project's own checks
+# layout_faults.tcl : damaged layout copies for the own checks
 # ============================================================================
 
 set env(PNR_DIR) [file dirname [file normalize $env(FAULT_INPUT)]]
 source [file dirname [info script]]/../../flow/settings.tcl
+set_thread_count 4
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -170,6 +171,64 @@ switch $fault {
       }
     }
     puts [format "layout_faults: %d cells of %.1f um2 moved into the channel" $moved $area]
+  }
+  pin_moved {
+    # Ingress valid on the east edge
+    set bterm [$block findBTerm s_axis_tvalid]
+    set die [$block getDieArea]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box dx]
+    set bottom [$box yMin]
+    set top [$box yMax]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] $top
+    $bpin setPlacementStatus PLACED
+    puts "layout_faults: s_axis_tvalid moved to the east edge"
+  }
+  clock_weak {
+    # Weakest buffer on the widest leaf net
+    # Its two nets are routed again, because the new cell's pins lie apart
+    # from the old ones and the extraction stops on an open pin.
+    set widest ""
+    set widest_count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          incr count
+        }
+      }
+      if {$count > $widest_count} {
+        set widest $net
+        set widest_count $count
+      }
+    }
+    foreach iterm [$widest getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set old_master [[$driver getMaster] getName]
+
+    set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
+    global_route -start_incremental
+    $driver swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -droute_end_iter 4
+    puts "layout_faults: [$driver getName] driving $widest_count registers swapped from $old_master to BUFx2"
   }
   default {
     error "layout_faults: unknown fault $fault"
