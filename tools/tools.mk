@@ -113,7 +113,10 @@ eqcheck: $(EQ_NETLIST) $(LIB_SS_ALL)
 	cd -P $(EQ_DIR) && $(EQ) --config job.yaml > eq.log 2>&1; status=$$?; \
 	  tail -n 3 eq.log; exit $$status
 
-.PHONY: libs syn eqcheck
+# The Makefile names the check by its step
+equiv: eqcheck
+
+.PHONY: libs syn eqcheck equiv
 
 # ----------------------------------------------------------------------------
 # Simulation
