@@ -11,7 +11,7 @@ NETLIST     := $(SYN_DIR)/dcmp.v
 SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 SDC_FLOW    := constraints/flow.sdc
-SDC_FILES   := $(wildcard constraints/*.sdc)
+SDC_FILES   := $(filter-out %_b0.sdc,$(wildcard constraints/*.sdc))
 STAGES      := floorplan pdn scan_swap global_place scan_stitch detail_place cts route finish
 
 export PNR_DIR   := $(abspath $(PNR_DIR))
@@ -98,14 +98,19 @@ gds: $(PNR_DIR)/final.gds
 # ---------------------------------------------------------------------------
 
 # The ECO starts from the finished A0 database, whose stages stay as they
-# are, and writes the B0 views and its change list into build/eco.
-ECO_DIR    := $(BUILD)/eco
-export ECO_DIR := $(abspath $(ECO_DIR))
-eco_inputs := $(PNR_DIR)/finish.odb $(SDC_FILES) flow/settings/route.tcl flow/settings/finish.tcl
+# are, and writes the B0 views and its change list into build/eco. The B0
+# constraints read A0's and tighten them, and only the ECO depends on them.
+ECO_DIR     := $(BUILD)/eco
+SDC_B0      := $(wildcard constraints/*_b0.sdc)
+SDC_FLOW_B0 := constraints/flow_b0.sdc
+export ECO_DIR     := $(abspath $(ECO_DIR))
+export SDC_FLOW_B0 := $(abspath $(SDC_FLOW_B0))
+eco_inputs  := $(PNR_DIR)/finish.odb $(SDC_FILES) $(SDC_B0) flow/settings/route.tcl flow/settings/finish.tcl \
+               scripts/extract.tcl
 
 $(eval $(call stage_rules,eco))
 
-$(ECO_DIR)/b0.def $(ECO_DIR)/b0.v: $(PNR_DIR)/eco.odb
+$(ECO_DIR)/b0.def $(ECO_DIR)/b0.v $(ECO_DIR)/b0_changes.txt: $(PNR_DIR)/eco.odb
 	@test -f $@
 
 $(ECO_DIR)/b0.gds: $(ECO_DIR)/b0.def flow/gds.py
@@ -114,49 +119,83 @@ $(ECO_DIR)/b0.gds: $(ECO_DIR)/b0.def flow/gds.py
 	  > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; rm -f $@.tmp; exit 1; }
 	@mv -f $@.tmp $@
 
-b0: $(ECO_DIR)/b0.gds
+b0: $(ECO_DIR)/b0.gds $(ECO_DIR)/b0.v $(ECO_DIR)/b0_changes.txt
 
-.PHONY: b0
+# The B0 layout against the routed A0 layout: changes within the limits
+# of the stepping, and the supply wiring as in A0. The layouts are taken
+# as they stand, never rebuilt, so that a damaged copy can be judged too.
+check_b0:
+	tclsh scripts/check_b0.tcl $(PNR_DIR)/final.def $(ECO_DIR)/b0.def
+
+.PHONY: b0 check_b0
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# The views follow the content of the final database and the constraints,
+# Each revision's views follow the content of its database and constraints,
 # as the layout stages do. Each timing model and each mode's constraints
-# are written in a session of their own.
-VIEW_DIR    := $(BUILD)/views
-views_inputs := $(PNR_DIR)/finish.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/final.def \
-  $(SDC_FILES) flow/settings/common.tcl flow/views_model.tcl flow/views_sdc.tcl
+# are written in a session of their own, B0's from its own constraints.
+VIEW_DIR := $(BUILD)/views
+VIEWS    := dcmp.gds dcmp.lef dcmp.def dcmp.v dcmp_ss.lib dcmp_ff.lib \
+            dcmp_ss.spef dcmp_ff.spef dcmp_tt.spef dcmp_func.sdc dcmp_shift.sdc
 
-$(VIEW_DIR):
-	mkdir -p $@
+view_a0_db     := $(PNR_DIR)/finish.odb
+view_a0_layout := $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v
+view_a0_suffix :=
 
-$(VIEW_DIR)/views.stamp: $(views_inputs) FORCE | $(VIEW_DIR)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+view_b0_db     := $(PNR_DIR)/eco.odb
+view_b0_layout := $(ECO_DIR)/b0.gds $(ECO_DIR)/b0.def $(ECO_DIR)/b0.v
+view_b0_suffix := _b0
 
-$(VIEW_DIR)/dcmp.lib.done: $(VIEW_DIR)/views.stamp
-	@echo "views: timing models, LEF, SPEF, constraints"
+define view_rules
+view_$(1)_sdc := $(abspath constraints/func$(view_$(1)_suffix).sdc constraints/shift$(view_$(1)_suffix).sdc)
+
+$(VIEW_DIR)/$(1):
+	mkdir -p $$@
+
+$(VIEW_DIR)/$(1)/views.stamp: $(view_$(1)_db) $(view_$(1)_layout) $$(view_$(1)_sdc) $(SDC_FILES) \
+  flow/settings/common.tcl flow/views_model.tcl flow/views_sdc.tcl FORCE | $(VIEW_DIR)/$(1)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(VIEW_DIR)/$(1)/views.done: $(VIEW_DIR)/$(1)/views.stamp
+	@echo "views: $(1) timing models, LEF, SPEF, constraints"
 	@test -n "$(PNR_BATCH)" || { echo "views: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
 	@for corner in ss ff; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) $(PNR_BATCH) flow/views_model.tcl \
-	    > $(VIEW_DIR)/model_$$corner.log 2>&1 || { tail -n 20 $(VIEW_DIR)/model_$$corner.log; exit 1; }; \
+	  VIEW_DB=$(view_$(1)_db) VIEW_SDC=$$(firstword $$(view_$(1)_sdc)) VIEW_CORNER=$$$$corner \
+	  VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) $(PNR_BATCH) flow/views_model.tcl > $(VIEW_DIR)/$(1)/model_$$$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/$(1)/model_$$$$corner.log; exit 1; }; \
 	done
 	@for mode in func shift; do \
-	  VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEW_DIR)) $(PNR_BATCH) flow/views_sdc.tcl \
-	    > $(VIEW_DIR)/sdc_$$mode.log 2>&1 || { tail -n 20 $(VIEW_DIR)/sdc_$$mode.log; exit 1; }; \
+	  VIEW_DB=$(view_$(1)_db) VIEW_SDC=$(abspath constraints)/$$$${mode}$(view_$(1)_suffix).sdc VIEW_MODE=$$$$mode \
+	  VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) $(PNR_BATCH) flow/views_sdc.tcl > $(VIEW_DIR)/$(1)/sdc_$$$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEW_DIR)/$(1)/sdc_$$$$mode.log; exit 1; }; \
 	done
-	@cp -f $(PNR_DIR)/final.gds $(VIEW_DIR)/dcmp.gds
-	@cp -f $(PNR_DIR)/final.v $(VIEW_DIR)/dcmp.v
-	@cp -f $(PNR_DIR)/final.def $(VIEW_DIR)/dcmp.def
-	@for view in dcmp.gds dcmp.lef dcmp_ss.lib dcmp_ff.lib dcmp.v dcmp.def dcmp.spef dcmp_func.sdc dcmp_shift.sdc; do \
-	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view is missing or empty" >&2; exit 1; }; \
+	@for file in $(view_$(1)_layout); do cp -f $$$$file $(VIEW_DIR)/$(1)/dcmp.$$$${file##*.}; done
+	@for view in $(VIEWS); do \
+	  test -s $(VIEW_DIR)/$(1)/$$$$view || { echo "views: $(1)/$$$$view is missing or empty" >&2; exit 1; }; \
 	done
-	@touch $@
-	@ls -l $(VIEW_DIR) | grep ' dcmp'
+	@touch $$@
+endef
 
-views: $(VIEW_DIR)/dcmp.lib.done
+$(foreach revision,a0 b0,$(eval $(call view_rules,$(revision))))
+
+# Pins and outline are frozen for B0, so its abstract and its DEF pins
+# must equal A0's.
+views: $(VIEW_DIR)/a0/views.done $(VIEW_DIR)/b0/views.done
+	@cmp -s $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/b0/dcmp.lef || { \
+	  echo "views: b0/dcmp.lef differs from a0/dcmp.lef" >&2; \
+	  diff $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/b0/dcmp.lef | head -n 20; exit 1; }
+	@echo "views: b0/dcmp.lef equals a0/dcmp.lef"
+	@for revision in a0 b0; do \
+	  sed -n -e '/^DIEAREA/p' -e '/^PINS/,/^END PINS/p' $(VIEW_DIR)/$$revision/dcmp.def > $(VIEW_DIR)/$$revision/pins.def; \
+	done
+	@cmp -s $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/b0/pins.def || { \
+	  echo "views: the die area or pins of b0/dcmp.def differ from a0's" >&2; \
+	  diff $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/b0/pins.def | head -n 20; exit 1; }
+	@echo "views: die area and $$(grep -c '^ *- ' $(VIEW_DIR)/b0/pins.def) pins of b0/dcmp.def equal a0's"
+	@ls -l $(VIEW_DIR)/a0 $(VIEW_DIR)/b0 | grep -E ' dcmp|:$$'
 
 .PHONY: views
 
@@ -261,30 +300,39 @@ fault_layout:
 SIGNOFF_CONFIG := signoff/dcmp.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-ci: ci_function place eqcheck_placed ci_early check_floorplan check_metrics check_scan check_reset
+ci: ci_function place equiv_placed ci_early check_floorplan check_metrics check_scan check_reset
 
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
-eqcheck_placed: $(PNR_DIR)/placed.def
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/placed.v EQ_DIR=$(PNR_DIR)/eq
+equiv_placed: $(PNR_DIR)/placed.def
+	$(MAKE) equiv EQ_NETLIST=$(PNR_DIR)/placed.v EQ_DIR=$(PNR_DIR)/eq
 
 ci_early: $(PNR_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/ci_early
 
-.PHONY: ci ci_function eqcheck_placed ci_early
+.PHONY: ci ci_function equiv_placed ci_early
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run and the project's own checks of the routed layout.
-# Every part runs even when an earlier one fails, and the target fails if
-# any did.
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
+SIGNOFF_B0_CONFIG := signoff/dcmp_b0.toml
+
+# The whole sign-off runs of A0 and B0, and the project's own checks of
+# both routed layouts. Every part runs even when an earlier one fails, and
+# the target fails if any did.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0.v $(ECO_DIR)/b0_changes.txt
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in check_metrics check_clock check_scan check_reset; do \
-	  $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(PNR_DIR)/final.def || status=1; \
+	signoff run $(SIGNOFF_B0_CONFIG) --out $(SIGNOFF_OUT)/b0 || status=1; \
+	for revision in a0 b0; do \
+	  layout=$(PNR_DIR)/final.def; [ $$revision = b0 ] && layout=$(ECO_DIR)/b0.def; \
+	  for check in check_metrics check_clock check_clock_slew check_scan; do \
+	    $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$$layout CHECK_DIR=$(CHECK_DIR)/$$revision || status=1; \
+	  done; \
+	done; \
+	for check in check_floorplan check_reset check_b0; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

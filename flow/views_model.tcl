@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/settings/common.tcl
+set_thread_count 4
 
 set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
@@ -20,11 +21,11 @@ foreach lef $cell_lefs {
 foreach lib [dict get [dict create ss $slow_libs ff $fast_libs] $corner] {
   read_liberty $lib
 }
-read_db $pnr_dir/finish.odb
+read_db $::env(VIEW_DB)
 
 set ::clock_tree_built 1
 set ::timing_model_view 1
-read_constraints $::env(SDC_FUNC)
+read_constraints $::env(VIEW_SDC)
 foreach {layer resistance} $supply_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
 }
@@ -33,13 +34,15 @@ foreach {layer resistance} $supply_layer_rc {
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# One set of extraction rules serves both corners, so the slow session
-# writes the hand-off SPEF and the fast one a copy of its own.
-set spef_file [dict get [dict create ss $view_dir/dcmp.spef ff $view_dir/dcmp_ff.spef.tmp] $corner]
+# The extraction rules hold a single model, so the SPEF of every corner is
+# the same extraction. The slow session also writes the typical one.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics
-write_spef $spef_file
-read_spef $spef_file
+write_spef $view_dir/dcmp_$corner.spef
+if {$corner eq "ss"} {
+  write_spef $view_dir/dcmp_tt.spef
+}
+read_spef $view_dir/dcmp_$corner.spef
 
 # ---------------------------------------------------------------------------
 # Views
@@ -51,6 +54,4 @@ write_timing_model -library_name dcmp_$corner -cell_name dcmp $view_dir/dcmp_$co
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/dcmp.lef
-} else {
-  file delete $spef_file
 }

@@ -3,13 +3,15 @@
 # ============================================================================
 
 source [file dirname [info script]]/settings/common.tcl
+set_thread_count 4
 
 set mode     $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
 
-open_stage finish
+read_libraries
+read_db $::env(VIEW_DB)
 
 # The port budgets are written as numbers against the built tree.
 set ::clock_tree_built 1
-read_constraints [dict get [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+read_constraints $::env(VIEW_SDC)
 write_sdc -digits 3 $view_dir/dcmp_$mode.sdc
