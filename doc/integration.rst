@@ -1,66 +1,128 @@
 ..
    ===========================================================================
-   integration.rst : hand-off views and their use at the top
+   integration.rst : hand-off views of A0 and B0 and their use at the top
    ===========================================================================
 
 ==============================
 Rowlock-DCMP integration notes
 ==============================
 
-1. Views
-========
+1. Revisions and views
+======================
 
 ``dcmp`` is handed over as one hardened block of 249.912 x 159.840 um, with
 its ports on M4 and M5 at the die edge and its supplies ``VDD`` and ``VSS``
-on M9. ``make views`` writes the views from the final database into
-``build/views``. They are listed in the table below.
+on M9. Two revisions are handed over. A0 is the layout of run r09. B0 is
+the hold and transition ECO of run r10 on A0's routed database, with RTL,
+ports, pins, outline, macros, power grid and clock tree unchanged.
 
-====================  ======================================================
-File                  Content
-====================  ======================================================
-``dcmp.gds``          Layout, with the SRAM as an empty cell of its LEF size
-``dcmp.lef``          Abstract, with every layer in use blocked over the die
-``dcmp.def``          Placed and routed design
-``dcmp.v``            Routed netlist without filler cells
-``dcmp.spef``         Parasitics of the routed nets
-``dcmp_ss.lib``       Timing model at SS (0.63 V, 100 C)
-``dcmp_ff.lib``       Timing model at FF
-``dcmp_func.sdc``     Constraints of mode ``func`` as numbers
-``dcmp_shift.sdc``    Constraints of mode ``shift`` as numbers
-====================  ======================================================
+``make views`` writes A0's views into ``build/views/a0`` from the finished
+database, and B0's into ``build/views/b0`` from the ECO database. Each
+folder holds the files listed in the table below, under the same names.
+
+=======================  ===================================================
+File                     Content
+=======================  ===================================================
+``dcmp.gds``             Layout, with the SRAM as an empty cell of its LEF size
+``dcmp.lef``             Abstract, with every layer in use blocked over the die
+``dcmp.def``             Placed and routed design
+``dcmp.v``               Routed netlist without filler cells
+``dcmp_ss.spef``         Parasitics of the routed nets, also as
+                         ``dcmp_ff.spef`` and ``dcmp_tt.spef``
+``dcmp_ss.lib``          Timing model at SS (0.63 V, 100 C)
+``dcmp_ff.lib``          Timing model at FF
+``dcmp_func.sdc``        Constraints of mode ``func`` as numbers
+``dcmp_shift.sdc``       Constraints of mode ``shift`` as numbers
+=======================  ===================================================
+
+B0's abstract is written too, and ``make views`` fails unless it equals
+A0's, together with the die area and the 477 pins of the two DEFs. A top
+can therefore take either revision without a floorplan change. Only the
+netlist, layout, parasitics, timing models and constraints differ.
+
+The GDS, DEF and netlist are copies of each revision's layout outputs. The
+parasitics are extracted by the router from the routed database with the
+platform's rules. The rules hold one model, so the SS, FF and TT files
+are the same extraction. Each timing model is written in a session with
+only its own corner's libraries loaded, from the revision's functional
+constraints (A0 ``func.sdc``, B0 ``func_b0.sdc``) read without the input
+driver, since a model would count the driver into every arc and a session
+with both corners gives the fast model the slow clock-to-output delays.
+Each mode's constraints are written in a session of their own, with the
+tree built and the input driver included. They apply to the revision's
+netlist, not to its timing model.
 
 The ports, beat formats and events are given in the interface
 specification. The SRAM ``fakeram_256x128`` has no layout of its own, and
 the top must supply its view.
 
-2. Timing models
-================
-
-Each timing model is written with one corner loaded, because a session with
-both corners gives the fast model the slow clock-to-output delays. The
-constraints read for the models leave out the input driver, since a model
-would count it into every arc. The top applies its own driver.
+2. Clock and port timing
+========================
 
 The models carry the clock tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``. In the models written from the
-layout of run r06, the registers are clocked 158 to 386 ps after ``clk`` at
-SS and 98 to 236 ps after it at FF, over the range of input slews. The port
-budgets of the specification (300 ps at the inputs and 420 ps at the
-outputs) are taken against the mean clock arrival at the block's registers,
-so the top's budget for a path into or out of the block starts at that
-arrival, not at ``clk``.
+``max_clock_tree_path`` arcs of ``clk``. Over the range of input slews the
+registers are clocked as given in the table below.
+
+=========  ====================  ====================
+Revision   SS                    FF
+=========  ====================  ====================
+A0 (r09)   146.7 to 374.2 ps     93.1 to 227.4 ps
+B0 (r10)   146.7 to 367.7 ps     93.1 to 222.6 ps
+=========  ====================  ====================
+
+In sign-off run r09 the mean arrival at the registers that face the ports
+was 338.2 ps at SS, and their spread about that mean (port skew) 9.2 ps,
+against 41.65 ps allowed. The port budgets of the specification (300 ps
+at the inputs and 420 ps at the outputs of the 833 ps period) are taken
+against that mean arrival, so the top's budget for a path into or out of
+the block starts there, not at ``clk``. The slack that the block leaves
+within those budgets on the A0 layout, read with sign-off's parasitics of
+run r09, is given in the table below.
+
+=================  ==================  ==================
+Ports              Setup at SS         Hold at FF
+=================  ==================  ==================
+Inputs             +38.3 ps            +10.3 ps
+Outputs            +131.0 ps           +48.3 ps
+=================  ==================  ==================
+
+Hold at FF inside the block has 9.7 ps of slack in A0 (5 ps of
+uncertainty) and 4.7 ps in B0 (10 ps), and flat timing across a
+hierarchy commonly reads hold a few ps worse than the block alone. The top
+should time the block flat (netlist and SPEF) at least once, rather than
+from the models alone.
+
+3. Power and scan
+=================
+
+Sign-off run r09 read a static drop of 1.43% on ``VDD`` and 1.11% on
+``VSS`` with ideal supplies at the twelve M9 pin shapes of each net, which
+is under half of the 3% budget of each rail. The top's own grid drop
+comes on top of that. The power on the sign-off workload was 87.7 mW at
+TT, 59 mW of it in the SRAM estimate of 4 mW per bank.
+
+The block has eight scan chains of 1,494 or 1,495 flip-flops (11,958 in
+all), from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz with
+``scan_en`` high. ``scan_en`` is also the test enable of every clock gate.
+Every chain but two inverts its data, since ASAP7's scan flip-flop has
+only an inverted output. ``make check_scan`` flushes each chain of the
+routed layout in simulation.
+
+4. Changes from A0 to B0
+========================
+
+B0 raises the hold uncertainty from 5 to 10 ps in both modes and lowers
+the max transition on data from 150 to 110 ps, with clock nets still at
+80 ps. The ECO repaired the transition of the 26 data pins of A0 over
+110 ps by buffering and resizing, and needed no hold buffer. It added 36
+cells, resized 26 and moved 17 of A0's 68,186 aside by legalization. The
+change list, with each cell's master and, for a move, its old and new
+place, is ``eco/b0_changes.txt``, written by the ECO stage.
+
+5. Limits of the figures
+========================
 
 Paths that touch the SRAM are estimates, because the macro has a typical
-timing view only.
-
-3. Margins
-==========
-
-Hold at FF inside the block has 9.4 ps of slack in whole sign-off run r06,
-and flat timing across a hierarchy commonly reads hold a few ps worse than
-the block alone. The top should time the block flat (netlist and SPEF) at
-least once, rather than from the models alone.
-
-The constraints of ``dcmp_func.sdc`` and ``dcmp_shift.sdc`` name a register
-clock pin of the block as the reference of the port delays. They apply to
-the block's netlist, not to its timing model.
+timing view only. The DRC deck of sign-off ran on 80 of the die's 400
+windows in each whole run. ASAP7 has no LVS deck here, so LVS traced
+metal and vias to the cells' pins without extracting devices.

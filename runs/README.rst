@@ -23,9 +23,12 @@ r06  Whole sign-off      +31.7       0        +9.4 (FF)  0         0    9,777   
 r07  B0 ECO, routed      +22.8       0        +3.7 (FF)  0         --   --      ``r07_b0_eco_trial.rst``
 r08  Detailed placement  0 (+17.0)   0        --         --        --   9,536   ``r08_placement.rst``
 r09  Whole sign-off      +19.1       0        +9.7 (FF)  0         0    9,589   ``r09_sram_clock_feed.rst``
+r10  B0 whole sign-off   +19.1       0        +4.7 (FF)  0         0    9,591   ``r10_b0_signoff.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
-``signoff.csv`` is generated: the sign-off command wrote it with
-``signoff run signoff/dcmp.toml --record`` in run r09, and its record check
+``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
+with ``signoff run signoff/dcmp.toml --record`` in run r09 and its
+``dcmp_b0`` rows with ``signoff run signoff/dcmp_b0.toml --record`` in run
+r10, and its record check
 holds every later whole run to those figures within 2%. It is written anew
 only by running that command again; it is not edited by hand.
