@@ -434,8 +434,11 @@ The flip-flops are swapped for scan flip-flops after the floorplan and
 stitched into eight chains by location after the first global placement.
 ``scan_en`` is driven through its own buffer tree.
 
-Each SRAM clock pin is driven by its own buffer beside it, taken from the
-register clock tree with an early offset. The offset is sized at FF, where
+Each SRAM clock pin is driven by its own BUFx12f beside it, which a
+repeater in the bank's channel feeds from a tap on the register clock tree
+chosen for an early offset. The pin loads 25 fF, and the feed from a tap
+near the root is up to 200 um long, so both stages keep the clock nets
+within 80 ps. The offset is sized at FF, where
 the macro's hold does not shrink (section 10.3). The clock tree is frozen
 for B0, so A0 already carries the B0 hold margin at the SRAM inputs.
 
@@ -518,7 +521,7 @@ Channel cell density             about 15%       2 x 138 input registers
 ===============================  ==============  ==========================
 
 The channel holds only the two banks' input registers and the SRAM clock
-buffers. The 534 nets leave through its south mouth and take about 70% of
+buffers and repeaters. The 534 nets leave through its south mouth and take about 70% of
 the vertical tracks there before the power straps, which is why no other
 cells are placed in the channel.
 
