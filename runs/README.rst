@@ -24,6 +24,7 @@ r07  B0 ECO, routed      +22.8       0        +3.7 (FF)  0         --   --      
 r08  Detailed placement  0 (+17.0)   0        --         --        --   9,536   ``r08_placement.rst``
 r09  Whole sign-off      +19.1       0        +9.7 (FF)  0         0    9,589   ``r09_sram_clock_feed.rst``
 r10  B0 whole sign-off   +19.1       0        +4.7 (FF)  0         0    9,591   ``r10_b0_signoff.rst``
+r11  Both, from empty    +19.1       0        +4.7 (FF)  0         0    9,591   ``r11_signoff_from_empty.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
