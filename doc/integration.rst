@@ -47,7 +47,10 @@ are the same extraction. Each timing model is written in a session with
 only its own corner's libraries loaded, from the revision's functional
 constraints (A0 ``func.sdc``, B0 ``func_b0.sdc``) read without the input
 driver, since a model would count the driver into every arc and a session
-with both corners gives the fast model the slow clock-to-output delays.
+with both corners gives the fast model the slow clock-to-output delays. In
+the A0 views that the release run r12 wrote, the clock-to-output arc of
+``m_axis_tvalid`` at the smallest load reads 427.7 ps in the SS model and
+246.7 ps in the FF model.
 Each mode's constraints are written in a session of their own, with the
 tree built and the input driver included. They apply to the revision's
 netlist, not to its timing model.
@@ -124,5 +127,6 @@ place, is ``eco/b0_changes.txt``, written by the ECO stage.
 
 Paths that touch the SRAM are estimates, because the macro has a typical
 timing view only. The DRC deck of sign-off ran on 80 of the die's 400
-windows in each whole run. ASAP7 has no LVS deck here, so LVS traced
+windows in each whole run, and four draws on each released layout (run
+r12) covered 188 of them. ASAP7 has no LVS deck here, so LVS traced
 metal and vias to the cells' pins without extracting devices.

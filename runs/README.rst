@@ -25,6 +25,7 @@ r08  Detailed placement  0 (+17.0)   0        --         --        --   9,536   
 r09  Whole sign-off      +19.1       0        +9.7 (FF)  0         0    9,589   ``r09_sram_clock_feed.rst``
 r10  B0 whole sign-off   +19.1       0        +4.7 (FF)  0         0    9,591   ``r10_b0_signoff.rst``
 r11  Both, from empty    +19.1       0        +4.7 (FF)  0         0    9,591   ``r11_signoff_from_empty.rst``
+r12  Release, both       +19.1       0        +4.7 (FF)  0         0    9,591   ``r12_release.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
