@@ -64,7 +64,9 @@ min = 900
 figure = "bench_first_beat_cycles"
 max = 10
 
-# Outline at 56% utilization, from the RTL freeze: die 249.912 x 159.840 um
+# Outline at 56% utilization of the routed area of release 1.0: about
+# 9,760 um2 of standard cells, taps included, and 11,236 um2 of macros over
+# a core of 37,493 um2, with its 2.16 um margin and the row and site grid
 [[goal]]
 figure = "die_area_um2"
-max = 40000
+max = 39300
