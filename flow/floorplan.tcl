@@ -43,20 +43,23 @@ set ram_height [expr {double([$ram getHeight]) / $dbu}]
 set band_width [expr {$bank_count * $ram_width + $bank_count / 2 * $channel_width}]
 
 set core_area   [expr {($cell_area * (1.0 + $expected_growth) + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area * $core_aspect)}]
-set core_width  [expr {max($core_width, $band_width + 2 * $min_side_width)}]
-set core_height [expr {$core_area / $core_width}]
 
-# The height is kept to whole groups of eight rows (2.16 um). The banks are
-# snapped so that their M4 pins sit on tracks of 48 nm pitch, and only then
-# does a bank whose top is flush with the core also start on that grid.
+# The height is set first, to the nearest whole group of eight rows (2.16
+# um), and the width is taken from it, up to the next step of four sites.
+# Rounding both up would add up to a group of rows across the whole width.
+# The banks are snapped so that their M4 pins sit on tracks of 48 nm pitch,
+# and only then does a bank whose top is flush with the core also start on
+# that grid.
 set step        [expr {4 * $site_width}]
-set core_width  [expr {ceil($core_width / $step) * $step}]
 set row_group   [expr {8 * $row_height}]
-set core_height [expr {ceil($core_height / $row_group) * $row_group}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set core_height [expr {max(1, round($core_height / $row_group)) * $row_group}]
+set core_width  [expr {$core_area / $core_height}]
+set core_width  [expr {max($core_width, $band_width + 2 * $min_side_width)}]
+set core_width  [expr {ceil($core_width / $step - 1e-9) * $step}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core sized %.1f um2, %.3f x %.3f um (%.1f um2)" \
+  $cell_area $macro_area $core_area $core_width $core_height [expr {$core_width * $core_height}]]
 
 set core_llx $core_margin
 set core_lly $core_margin

@@ -47,11 +47,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-set low [expr {$core_utilization - 0.06}]
-result utilization [expr {$utilization >= $low && $utilization <= $core_utilization}] \
-  [format "%.2f%% of the core, placed target %.0f%% to %.0f%%" \
-    [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $core_utilization}]]
+# Standard cells with the taps, and macros, over the core area
+# (specification, section 8.1). The placed design lacks the clock tree and
+# hold buffers, so its cell area is grown by the share that they added up
+# to routing, and the result is held to the band of the routed check.
+set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set expected   [expr {($cell_area * (1.0 + $routing_growth) + $macro_area) / $core_area}]
+set low  [expr {$core_utilization - $utilization_band}]
+set high [expr {$core_utilization + $utilization_band}]
+result utilization [expr {$expected >= $low && $expected <= $high}] \
+  [format "%.2f%% placed (cells with taps %.1f um2, macros %.1f um2, core %.1f um2), %.2f%% expected routed, target %.1f%% to %.1f%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $expected}] \
+    [expr {100 * $low}] [expr {100 * $high}]]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result aspect [expr {abs($aspect - $core_aspect) <= 0.15 && [$core dx] > [$core dy]}] \

@@ -96,14 +96,33 @@ if {$logic_cells == 0 || $macro_area == 0.0} {
 # Utilization
 # ---------------------------------------------------------------------------
 
-# Same band as the floorplan check
+# Standard cells with the taps, and macros, over the core area
+# (specification, section 8.1), held to 56% within half a point. A layout
+# without signal wires is judged as the floorplan check judges it, with
+# its cell area grown by the share that the tree and hold buffers added
+# up to routing.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set core_area   [area_um2 $core]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set low [expr {$core_utilization - 0.06}]
-result utilization [expr {$utilization >= $low && $utilization <= $core_utilization}] \
-  [format "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), target %.0f%% to %.0f%%" \
-    [expr {100 * $utilization}] $cell_area $macro_area $core_area \
-    [expr {100 * $low}] [expr {100 * $core_utilization}]]
+set low  [expr {$core_utilization - $utilization_band}]
+set high [expr {$core_utilization + $utilization_band}]
+if {$routed} {
+  set judged $utilization
+  set stage  "routed"
+} else {
+  set judged [expr {($cell_area * (1.0 + $routing_growth) + $macro_area) / $core_area}]
+  set stage  [format "placed, %.2f%% expected routed" [expr {100 * $judged}]]
+}
+result utilization [expr {$judged >= $low && $judged <= $high}] \
+  [format "%.2f%% %s (cells with taps %.1f um2, macros %.1f um2, core %.1f um2), target %.1f%% to %.1f%%" \
+    [expr {100 * $utilization}] $stage $cell_area $macro_area $core_area \
+    [expr {100 * $low}] [expr {100 * $high}]]
 
 # ---------------------------------------------------------------------------
 # Threshold voltage mix

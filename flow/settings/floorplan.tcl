@@ -9,10 +9,20 @@
 set site_name             asap7sc7p5t
 set core_utilization      0.56
 
-# The scan swap and repair grew the synthesized cell area by 30% up to
-# detailed placement, and 5% more is kept for the clock tree and hold
-# buffers, so the routed design lands at 56%.
-set expected_growth       0.35
+# Utilization counts standard cells with the taps, and macros, over the
+# core area (specification, section 8.1). Synthesis gave 7,302 um2 of
+# cells at the frozen RTL, and the routed layout of run r09 held 9,758.3
+# um2 with the taps, a growth of 33.64% from the scan swap, repair, the
+# clock tree and hold buffers. The core is sized from that growth.
+set expected_growth       0.3364
+
+# Both utilization checks hold the routed design to 56% within half a
+# point. The placed design lacks the clock tree and hold buffers, which
+# added 2.34% to the cell area from detailed placement to routing in run
+# r09 (9,534.9 to 9,758.3 um2), so the floorplan check judges the placed
+# cell area grown by that share.
+set utilization_band      0.005
+set routing_growth        0.0234
 set core_aspect           1.6
 set core_margin           2.16
 set min_side_width        24.0
