@@ -20,7 +20,10 @@ file mkdir $pnr_dir/reports
 
 # Overflow is read from the congestion report. Its capacities are those
 # left after the layer adjustment, so an edge counts as short of tracks
-# only where the usage passes the unadjusted capacity.
+# only where the usage passes the unadjusted capacity. Track counts are
+# whole numbers, so the least unadjusted capacity that fits a reported
+# one is the next whole number above it. Without the rounding, an edge
+# whose usage equals its tracks was counted as short.
 proc congestion_figures {report_file} {
   set edges 0
   set short 0
@@ -29,7 +32,7 @@ proc congestion_figures {report_file} {
     foreach line [split [read $file] \n] {
       if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
         incr edges
-        if {$usage > $capacity / (1.0 - $::route_adjustment)} {
+        if {$usage > ceil($capacity / (1.0 - $::route_adjustment) - 1e-9)} {
           incr short
         }
       }
