@@ -34,7 +34,7 @@ all: report check_floorplan
 # when one of them differs, so a rebuilt but identical database stops the
 # chain there. A stage reads the common settings and its own file alone, so
 # a change of settings restarts the flow at the stage that they belong to.
-floorplan_inputs    := $(NETLIST) $(SDC_FILES)
+floorplan_inputs    := $(NETLIST) $(SDC_FILES) flow/pin_plan.txt
 pdn_inputs          := $(PNR_DIR)/floorplan.odb
 scan_swap_inputs    := $(PNR_DIR)/pdn.odb
 global_place_inputs := $(PNR_DIR)/scan_swap.odb $(SDC_FILES)

@@ -217,12 +217,36 @@ tapcell \
 # Pins
 # ---------------------------------------------------------------------------
 
-set south_left  [expr {($core_urx + $core_margin) / 2 - $south_span / 2}]
-set south_right [expr {$south_left + $south_span}]
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
-set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:$south_left-$south_right
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 5
+# The pins keep the edges, order and offsets of release 1.0, which the
+# top level is wired to. Each offset counts from the die's lower left
+# corner along its edge, so it stays on the same track.
+set die_width  [expr {$core_urx + $core_margin}]
+set die_height [expr {$core_ury + $core_margin}]
+set plan [open [file join [file dirname [info script]] $pin_plan_file]]
+set placed_pins 0
+foreach line [split [read $plan] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "die"} {
+    continue
+  }
+  lassign $line side offset layer name
+  set half_width [expr {$pin_width / 2}]
+  switch $side {
+    west  { set location [list $half_width $offset];                     set size [list $pin_width $pin_depth] }
+    east  { set location [list [expr {$die_width - $half_width}] $offset]; set size [list $pin_width $pin_depth] }
+    south { set location [list $offset $half_width];                     set size [list $pin_depth $pin_width] }
+    default { error "floorplan: pin $name on edge $side" }
+  }
+  set length [expr {$side eq "south" ? $die_width : $die_height}]
+  if {$offset <= 0 || $offset >= $length} {
+    error "floorplan: pin $name at $offset um is off its edge of $length um"
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+  incr placed_pins
+}
+close $plan
+if {$placed_pins != [llength [get_ports -filter "direction != inout" *]]} {
+  error "floorplan: the pin plan places $placed_pins of [llength [get_ports *]] ports"
+}
 
 # ---------------------------------------------------------------------------
 # Macro legality

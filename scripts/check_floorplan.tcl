@@ -203,6 +203,57 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Edges, order and offsets of the pin plan
+set plan [open [file join [file dirname [info script]] .. flow $pin_plan_file]]
+set planned [dict create west {} east {} south {}]
+set plan_lines 0
+foreach line [split [read $plan] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "die"} {
+    continue
+  }
+  if {[llength $line] != 4 || ![dict exists $planned [lindex $line 0]] || ![string is double [lindex $line 1]]} {
+    error "check_floorplan: unreadable line in the pin plan: $line"
+  }
+  lassign $line side offset layer name
+  dict lappend planned $side [list $name [format %.3f $offset]]
+  incr plan_lines
+}
+close $plan
+set found [dict create west {} east {} south {}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box xMin] == [$die xMin]} {
+      dict lappend found west [list [$bterm getName] [format %.3f $y]]
+    } elseif {[$box xMax] == [$die xMax]} {
+      dict lappend found east [list [$bterm getName] [format %.3f $y]]
+    } elseif {[$box yMin] == [$die yMin]} {
+      dict lappend found south [list [$bterm getName] [format %.3f $x]]
+    }
+  }
+}
+set order_misses 0
+set offset_misses 0
+foreach side {west east south} {
+  set want [lsort -real -index 1 [dict get $planned $side]]
+  set have [lsort -real -index 1 [dict get $found $side]]
+  if {[lmap pin $want {lindex $pin 0}] ne [lmap pin $have {lindex $pin 0}]} {
+    incr order_misses
+  }
+  if {$want ne $have} {
+    incr offset_misses
+  }
+}
+result pin_order [expr {$plan_lines > 0 && $order_misses == 0}] \
+  "$plan_lines planned pins, $order_misses of 3 edges out of the planned order"
+result pin_offsets [expr {$plan_lines > 0 && $offset_misses == 0}] \
+  "$offset_misses of 3 edges with pins off their planned offsets"
+
 result pin_sides [expr {[llength $wrong_side] == 0}] \
   "[llength $wrong_side] signal pins off their edge [lrange $wrong_side 0 4]"
 result pin_layers [expr {[llength $wrong_layer] == 0}] \

@@ -54,5 +54,6 @@ set west_ports            {s_axis_*}
 set east_ports            {m_axis_* evt_*}
 set south_ports           {clk rst_n scan_en scan_in* scan_out*}
 set south_span            40.0
-set pin_hor_layers        {M4}
-set pin_ver_layers        {M5}
+set pin_plan_file         pin_plan.txt
+set pin_width             0.084
+set pin_depth             0.024
