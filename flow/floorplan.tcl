@@ -187,13 +187,31 @@ foreach inst [$block getInsts] {
 if {[llength $strip_cells] == 0} {
   error "floorplan: strip patterns $strip_patterns match no cell"
 }
-set strip_height [expr {ceil($strip_area * (1.0 + $expected_growth) / $strip_density / $band_width / $row_height) * $row_height}]
+# The strip leaves the mouth of each channel free, because the channel's
+# own nets turn down there. Below channel 1 they met the write-buffer
+# nets at the strip's lower edge and used every vertical track. The strip
+# is made taller by the width that it gives up, to keep its density.
+set strip_parts {}
+set part_left $band_llx
+foreach channel $channels {
+  lassign $channel pair left right
+  lappend strip_parts [list $part_left $left]
+  set part_left $right
+}
+lappend strip_parts [list $part_left [expr {$band_llx + $band_width}]]
+set strip_width 0.0
+foreach part $strip_parts {
+  set strip_width [expr {$strip_width + [lindex $part 1] - [lindex $part 0]}]
+}
+set strip_height [expr {ceil($strip_area * (1.0 + $expected_growth) / $strip_density / $strip_width / $row_height) * $row_height}]
 set strip_ury [expr {$band_lly - $macro_halo}]
 set strip_lly [expr {$strip_ury - $strip_height}]
 
 set region [odb::dbRegion_create $block buffer_strip]
-odb::dbBox_create $region [to_dbu $band_llx] [to_dbu $strip_lly] \
-  [to_dbu [expr {$band_llx + $band_width}]] [to_dbu $strip_ury]
+foreach part $strip_parts {
+  lassign $part left right
+  odb::dbBox_create $region [to_dbu $left] [to_dbu $strip_lly] [to_dbu $right] [to_dbu $strip_ury]
+}
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region buffer_strip]
 foreach inst $strip_cells {

@@ -20,8 +20,10 @@ read_constraints $::env(SDC_FLOW)
 # which the legalizer refuses.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set strip [lindex [[$block findRegion buffer_strip] getBoundaries] 0]
-set strip_bottom [expr {double([$strip yMin]) / $dbu}]
+set strip_boxes [[$block findRegion buffer_strip] getBoundaries]
+set strip_bottom [expr {double([[lindex $strip_boxes 0] yMin]) / $dbu}]
+set strip_left  [expr {[tcl::mathfunc::min {*}[lmap box $strip_boxes {$box xMin}]] / double($dbu)}]
+set strip_right [expr {[tcl::mathfunc::max {*}[lmap box $strip_boxes {$box xMax}]] / double($dbu)}]
 set blockages {}
 foreach region [$block getRegions] {
   if {![string match channel_* [$region getName]]} {
@@ -38,8 +40,8 @@ if {[llength $blockages] == 0} {
 
 # The strip's lower edge between the channels is nearly as crowded.
 lappend blockages [create_blockage -max_density $edge_density -region [list \
-  [expr {double([$strip xMin]) / $dbu}] [expr {$strip_bottom - $edge_depth}] \
-  [expr {double([$strip xMax]) / $dbu}] [expr {$strip_bottom + $edge_height}]]]
+  $strip_left [expr {$strip_bottom - $edge_depth}] \
+  $strip_right [expr {$strip_bottom + $edge_height}]]]
 
 # ---------------------------------------------------------------------------
 # Placement
