@@ -136,9 +136,12 @@ check_b0:
 # Each revision's views follow the content of its database and constraints,
 # as the layout stages do. Each timing model and each mode's constraints
 # are written in a session of their own, B0's from its own constraints.
+# The SPEF comes from OpenROAD's extraction, the one that the transition
+# checks and sign-off run, and serves every corner, since the kit has one
+# set of RC rules.
 VIEW_DIR := $(BUILD)/views
 VIEWS    := dcmp.gds dcmp.lef dcmp.def dcmp.v dcmp_ss.lib dcmp_ff.lib \
-            dcmp_ss.spef dcmp_ff.spef dcmp_tt.spef dcmp_func.sdc dcmp_shift.sdc
+            dcmp.spef dcmp_func.sdc dcmp_shift.sdc
 
 view_a0_db     := $(PNR_DIR)/finish.odb
 view_a0_layout := $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v
@@ -155,13 +158,16 @@ $(VIEW_DIR)/$(1):
 	mkdir -p $$@
 
 $(VIEW_DIR)/$(1)/views.stamp: $(view_$(1)_db) $(view_$(1)_layout) $$(view_$(1)_sdc) $(SDC_FILES) \
-  flow/settings/common.tcl flow/views_model.tcl flow/views_sdc.tcl FORCE | $(VIEW_DIR)/$(1)
+  flow/settings/common.tcl flow/views_model.tcl flow/views_sdc.tcl scripts/extract.tcl FORCE | $(VIEW_DIR)/$(1)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
 $(VIEW_DIR)/$(1)/views.done: $(VIEW_DIR)/$(1)/views.stamp
 	@echo "views: $(1) timing models, LEF, SPEF, constraints"
 	@test -n "$(PNR_BATCH)" || { echo "views: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
+	@CLOCK_LAYOUT=$(abspath $(word 2,$(view_$(1)_layout))) CLOCK_SPEF=$(abspath $(VIEW_DIR)/$(1))/dcmp.spef \
+	  openroad -no_splash -exit scripts/extract.tcl > $(VIEW_DIR)/$(1)/extract.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/$(1)/extract.log; exit 1; }
 	@for corner in ss ff; do \
 	  VIEW_DB=$(view_$(1)_db) VIEW_SDC=$$(firstword $$(view_$(1)_sdc)) VIEW_CORNER=$$$$corner \
 	  VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) $(PNR_BATCH) flow/views_model.tcl > $(VIEW_DIR)/$(1)/model_$$$$corner.log 2>&1 \

@@ -34,15 +34,9 @@ foreach {layer resistance} $supply_layer_rc {
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# The extraction rules hold a single model, so the SPEF of every corner is
-# the same extraction. The slow session also writes the typical one.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics
-write_spef $view_dir/dcmp_$corner.spef
-if {$corner eq "ss"} {
-  write_spef $view_dir/dcmp_tt.spef
-}
-read_spef $view_dir/dcmp_$corner.spef
+# The kit has one set of RC rules, so one extraction serves every corner.
+# It is the extraction that the block's transition checks were run with.
+read_spef $view_dir/dcmp.spef
 
 # ---------------------------------------------------------------------------
 # Views
