@@ -287,6 +287,20 @@ check_clock_slew: $(CHECK_LAYOUT)
 	done; \
 	exit $$status
 
+# Share of the signal wiring and standard-cell area of a routed layout that
+# the DRC windows of the sign-off runs in DRC_RUNS hold. The layout is taken
+# as it stands, never rebuilt. Runs with the same seed check nearly the same
+# windows, so each run listed needs a seed of its own.
+DRC_LAYOUT       ?= $(PNR_DIR)/final.def
+DRC_RUNS         ?= $(SIGNOFF_OUT)/full
+DRC_COVERAGE_MIN ?= 95
+
+drc_coverage:
+	@test -n "$(PYTHON_EXE)" || { echo "drc_coverage: PYTHON_EXE is not set" >&2; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/drc_coverage.py --def $(DRC_LAYOUT) --minimum $(DRC_COVERAGE_MIN) \
+	  --summary $(CHECK_DIR)/drc_coverage.csv $(DRC_RUNS)
+
 # A damaged copy of a layout, for the faults of the sign-off configuration.
 # Each fault writes it over the layout that its check reads, in the copy of
 # the project that the fault runs in.
@@ -297,7 +311,7 @@ fault_layout:
 	  > $(FAULT_OUTPUT).log 2>&1 || { tail -n 20 $(FAULT_OUTPUT).log; exit 1; }
 	@grep '^layout_faults:' $(FAULT_OUTPUT).log
 
-.PHONY: check_metrics check_clock check_floorplan check_clock_slew fault_layout
+.PHONY: check_metrics check_clock check_floorplan check_clock_slew drc_coverage fault_layout
 
 # ---------------------------------------------------------------------------
 # Continuous integration
