@@ -145,7 +145,55 @@ listed in the table below.
 |     |          | the packet.                      |                                |                        |
 +-----+----------+----------------------------------+--------------------------------+------------------------+
 
-3. Status
+3. Outline review
+=================
+
+The plan to recover area to 56% utilization was reviewed against the
+requirements and the repository at release 1.0, at the limits and against
+the budgets. Its five findings, all fixed, are listed in the table below.
+Their IDs belong to this review and are separate from those of section 2.
+
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| ID  | Severity | Failing case                     | Fix                            | Covered by             |
++=====+==========+==================================+================================+========================+
+| S1  | High     | A die goal of 39,000 um2 came    | The goal is 39,300 um2, 56% of | Floorplan of run r13   |
+|     |          | from sign-off's cell area, which | the utilization check's area   | (die 39,236 um2), die  |
+|     |          | leaves out the taps, and an      | on the row and site grid.      | area goal in the whole |
+|     |          | exact 1.6:1 core. With the taps  | Utilization counts the taps    | sign-off of A0 (r13)   |
+|     |          | (about 9,760 um2 of cells) no    | everywhere, and the floorplan  | and B0 (r14)           |
+|     |          | outline at 56% meets it, and the | rounds the height to the       |                        |
+|     |          | floorplan rounded both sides up. | nearest row group first.       |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| S2  | High     | The floorplan check capped the   | Both checks hold the routed    | ``make check_metrics`` |
+|     |          | placed design at 56% and the     | figure to 55.5 to 56.5%, the   | failing on the 1.0     |
+|     |          | routed check allowed 50 to 56%,  | floorplan check by growing the | layout (54.97%), both  |
+|     |          | so a core sized for 56% routed   | placed cell area by the 2.34%  | checks passing in r13  |
+|     |          | would fail one or pass the other | measured up to routing in r09. | (56.14% routed, 56.19% |
+|     |          | at will.                         |                                | expected from placed)  |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| S3  | Medium   | The record check holds each      | The closing whole sign-off of  | Whole sign-off of A0   |
+|     |          | whole run to ``runs/signoff.csv``| A0 and of B0 each runs with    | (r13) and B0 (r14)     |
+|     |          | within 2%, and die and core move | ``--record``.                  | with ``--record``      |
+|     |          | by up to 2%, so closing runs     |                                |                        |
+|     |          | recorded only at the release     |                                |                        |
+|     |          | could fail it.                   |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| S4  | Medium   | The README's one "proved" row    | Two rows: against synthesis,   | README table           |
+|     |          | for the routed netlist was read  | proved, and against the RTL,   |                        |
+|     |          | as covering the RTL check, in    | passed with the count of       |                        |
+|     |          | which 52 to 76 compare points    | compare points left to random  |                        |
+|     |          | rest on random cycles.           | cycles.                        |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| S5  | Medium   | The strip edge was said to carry | The figure is corrected, and   | Congestion, crossings  |
+|     |          | 27 write-buffer nets on each     | congestion and paths are read  | and worst paths below  |
+|     |          | 0.57 um edge, but that counts    | below the strip, where the cut | the strip in run r13   |
+|     |          | every net, two thirds of them on | falls.                         |                        |
+|     |          | write-buffer registers. The band |                                |                        |
+|     |          | and strip do not shrink, so the  |                                |                        |
+|     |          | cut falls on the logic below.    |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+
+4. Status
 =========
 
 Every bench run named above passes on the RTL of 0d2e560 with the bench of

@@ -464,36 +464,49 @@ shift.
 8.1 Core size
 -------------
 
-The core is sized at 56% utilization, counting standard cells and macros over
-the core area, with an aspect of 1.6:1, long side east-west. Scan
-flip-flops (SDFHx1, 0.3645 um2 against 0.2916 um2 for DFFHQNx1), the clock
-tree and repair add to the synthesized area, so the core is sized from the
-expected final area. The first placed run (r02) grew the cell area by 30%,
-and 5% more is allowed for the tree and hold buffers, so the floorplan
-takes the synthesized area times 1.35. The derivation at the frozen RTL is
-given by the table below.
+Utilization is the area of the standard cells, taps included, and of the
+macros over the core area. The core is sized for 56% utilization of the
+routed design, with an aspect of 1.6:1, long side east-west. The scan swap,
+repair, the clock tree and the hold buffers grow the synthesized cell area,
+so the core is sized from the growth that the routed layout of run r09 gave
+(33.64%). The floorplan sets the height first, to the nearest whole group of
+eight rows, and takes the width from it, up to the next step of four sites,
+so that the die keeps within its goal of 39,300 um2. The derivation is given
+by the table below.
 
 ===============================  ================  ===========================
 Quantity                         Value             Derivation
 ===============================  ================  ===========================
 Macro area                       11,236 um2        8 x 16.72 x 84.0 um
 Standard cells, synthesized      7,302 um2         ``make syn`` at 0d2e560
-Standard cells, expected final   9,858 um2         7,302 x 1.35
-Core area, sized                 37,667 um2        21,094 um2 / 0.56
-Core width x height              245.592 x         ``sqrt(1.6 A)`` up to the
-                                 155.520 um        site grid, height up to
-                                                   whole groups of eight rows
-Core area, frozen                38,195 um2        245.592 x 155.520 um
-Die width x height               249.912 x         core and a 2.16 um margin
-                                 159.840 um        on every side (39,946 um2)
-Area left to standard cells      26,959 um2        core less macros
+Standard cells with taps,        9,758 um2         ``make check_metrics`` on
+routed (run r09)                                   the routed layout of r09
+Growth, synthesis to routing     33.64%            9,758 / 7,302
+Core area, sized                 37,490 um2        (7,302 x 1.3364 + 11,236)
+                                                   / 0.56
+Core height                      153.360 um        ``sqrt(A / 1.6)``, to the
+                                                   nearest of 71 groups of
+                                                   2.16 um
+Core width                       244.512 um        A / height, up to a step
+                                                   of 0.216 um
+Core area                        37,498 um2        244.512 x 153.360 um
+Die width x height               248.832 x         core and a 2.16 um margin
+                                 157.680 um        on every side (39,236 um2)
+Area left to standard cells      26,263 um2        core less macros
 ===============================  ================  ===========================
 
-The placed design at the frozen RTL fills 53.5% of the core (run r03), and
-the first routed run 56.1% after global routing and repair (run r04). The
-RTL was frozen at 0d2e560, and the core and die sizes above are frozen
-with it. From then on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+The routed design must fill 55.5 to 56.5% of the core. The placed design
+lacks the clock tree and hold buffers, which added 2.34% to the cell area
+from detailed placement to routing in run r09, so the floorplan check grows
+the placed cell area by that share and holds the result to the same band.
+
+Release 1.0 was built on an earlier outline, sized from the first placed
+run's growth of 30% and 5% more for the tree, with both sides rounded up: a
+core of 245.592 x 155.520 um and a die of 249.912 x 159.840 um (39,946 um2).
+Its routed layout filled 54.97% of that core, and the die is over the goal.
+The RTL was frozen at 0d2e560 and is not changed by the new outline. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 8.2 Bank band
 -------------
@@ -510,7 +523,7 @@ Quantity                         Value           Derivation
 ===============================  ==============  ==========================
 Pair width                       45.44 um        16.72 + 12 + 16.72
 Band width                       181.76 um       4 pairs
-Band left free                   60.24 um        242 - 181.76, both ends
+Band left free                   62.75 um        244.512 - 181.76, both ends
 Band height                      84.0 um         macro height
 Nets at a channel mouth          534             2 x (138 inputs, 128
                                                  outputs, clock)
@@ -529,7 +542,9 @@ cells are placed in the channel.
 --------------------------
 
 A strip along the south edge of the band holds the write buffers and the
-bank and bypass selects, each below its pair. The scheduler, the read
+bank and bypass selects, each below its pair. The strip leaves the mouth of
+each channel free, since the channel's nets turn down there, and is 18.90
+um high, so that its registers fill 35% of its five parts. The scheduler, the read
 alignment network and the stream contexts lie below the strip at the centre.
 The ingress parser and literal buffer lie at the west end, and the egress
 FIFO and the event output registers at the east end. The reset synchronizer
@@ -539,13 +554,16 @@ lies near the south centre beside the clock and reset pins.
 --------
 
 The pins are placed by group as given by the table below. Signals route on M1
-to M7.
+to M7. Each pin keeps the edge, order and offset that it had in release 1.0,
+because the top level is wired to them. The pin plan (``flow/pin_plan.txt``)
+gives each offset from the die's lower left corner along the pin's edge, and
+every offset lies within the edges of the present outline.
 
 =======  ===========================================  =====  ==============
 Edge     Ports                                        Pins   Layers
 =======  ===========================================  =====  ==============
-West     ``s_axis_*``                                 296    M4, M6
-East     ``m_axis_*``, ``evt_*``                      160    M4, M6
+West     ``s_axis_*``                                 296    M4
+East     ``m_axis_*``, ``evt_*``                      160    M4
 South    ``clk``, ``rst_n``, ``scan_en``,             19     M5
          ``scan_in``, ``scan_out``
 =======  ===========================================  =====  ==============

@@ -1,19 +1,19 @@
 name,figure,value
 dcmp,bench_beats_per_kcycle,912
 dcmp,bench_first_beat_cycles,8
-dcmp,cell_area_um2,9589.16
-dcmp,core_area_um2,38194.5
-dcmp,die_area_um2,39945.9
+dcmp,cell_area_um2,9647.97
+dcmp,core_area_um2,37498.4
+dcmp,die_area_um2,39235.8
 dcmp,excepted_endpoints,8
 dcmp,exceptions,4
-dcmp,hold_slack_ns,0.009695
+dcmp,hold_slack_ns,0.00737
 dcmp,max_delays_ns,10.833
 dcmp,period_ns,0.833
-dcmp,power_mw,87.6675
-dcmp,setup_slack_ns,0.019147
+dcmp,power_mw,87.9884
+dcmp,setup_slack_ns,0.037177
 dcmp,synth_cells,48727
 dcmp,timed_endpoints,50422
-dcmp,wire_length_um,891051
+dcmp,wire_length_um,931706
 dcmp_b0,bench_beats_per_kcycle,912
 dcmp_b0,bench_first_beat_cycles,8
 dcmp_b0,cell_area_um2,9591.13
