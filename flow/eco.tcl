@@ -207,9 +207,20 @@ proc read_signoff_parasitics {step} {
   read_spef $spef
 }
 
+# The mending rounds hold data pins to the limit less a margin, because
+# sign-off's timer read one pin of run r14 at 110.1 ps that OpenROAD's
+# had within 110. The limit is read from the B0 constraints.
+set sdc_file [open $::env(SDC_FLOW_B0)]
+if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $sdc_file] -> data_slew_limit]} {
+  error "eco: no data transition limit in [file tail $::env(SDC_FLOW_B0)]"
+}
+close $sdc_file
+
 proc mend_transition {round} {
   read_signoff_parasitics mend$round
+  set_max_transition [expr {$::data_slew_limit - $::eco_mend_margin}] [current_design]
   lassign [slew_violators $::eco_dir/mend${round}_slew.rpt] data clock
+  set_max_transition $::data_slew_limit [current_design]
   puts "eco: mend $round starts with [llength $data] data pins over the limit"
   if {[llength $data] == 0} {
     return 0

@@ -16,6 +16,7 @@ set eco_hold_margin       1
 # r10 that mended every net down to 100 ps reached 294 nets, and their new
 # routes left nine pins over the limit where there had been none.
 set eco_mend_rounds       3
+set eco_mend_margin       1.0
 
 # Changes allowed, in percent of the standard cells of A0
 set eco_changed_limit     4.0
