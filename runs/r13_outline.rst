@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================================
-r13 Outline at 56% utilization, A0 sign-off (11b4205)
+r13 Outline at 56% utilization, A0 sign-off (c47b070)
 =====================================================
 
 Release 1.0 filled 54.97% of a core of 245.592 x 155.520 um, sized from the
@@ -130,8 +130,8 @@ Run time                        44 min 55 s     38 min 14 s
 The own checks passed on the r13 layout: utilization 56.14% routed and
 56.19% expected from the placed design, SLVT share 11.79%, hold buffers
 1.80%, channels 11.5 to 13.5%, every clock-network pin within 80 ps at SS
-and FF, clock tree on 441 leaf nets, eight scan chains flushed, and the
-floorplan check with the pin plan. The worst IR drop moved to a clock leaf
+and FF, clock tree on 507 leaf nets, eight scan chains flushed, no unknown
+control output after reset, and the floorplan check with the pin plan. The worst IR drop moved to a clock leaf
 buffer at the band's lower edge below channel 2 (151.8, 71.0 um).
 
 Not checked

@@ -16,16 +16,16 @@ dcmp,timed_endpoints,50422
 dcmp,wire_length_um,931706
 dcmp_b0,bench_beats_per_kcycle,912
 dcmp_b0,bench_first_beat_cycles,8
-dcmp_b0,cell_area_um2,9591.13
-dcmp_b0,core_area_um2,38194.5
-dcmp_b0,die_area_um2,39945.9
+dcmp_b0,cell_area_um2,9683.74
+dcmp_b0,core_area_um2,37498.4
+dcmp_b0,die_area_um2,39235.8
 dcmp_b0,excepted_endpoints,8
 dcmp_b0,exceptions,4
-dcmp_b0,hold_slack_ns,0.004695
+dcmp_b0,hold_slack_ns,0.001345
 dcmp_b0,max_delays_ns,10.833
 dcmp_b0,period_ns,0.833
-dcmp_b0,power_mw,87.6737
-dcmp_b0,setup_slack_ns,0.019147
+dcmp_b0,power_mw,88.0186
+dcmp_b0,setup_slack_ns,0.037212
 dcmp_b0,synth_cells,48727
 dcmp_b0,timed_endpoints,50422
-dcmp_b0,wire_length_um,891330
+dcmp_b0,wire_length_um,932065
