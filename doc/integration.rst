@@ -10,11 +10,18 @@ Rowlock-DCMP integration notes
 1. Revisions and views
 ======================
 
-``dcmp`` is handed over as one hardened block of 249.912 x 159.840 um, with
-its ports on M4 and M5 at the die edge and its supplies ``VDD`` and ``VSS``
-on M9. Two revisions are handed over. A0 is the layout of run r09. B0 is
-the hold and transition ECO of run r10 on A0's routed database, with RTL,
-ports, pins, outline, macros, power grid and clock tree unchanged.
+``dcmp`` is handed over as one hardened block of 248.832 x 157.680 um
+(39,236 um2), with its ports on M4 and M5 at the die edge and its supplies
+``VDD`` and ``VSS`` on M9. Two revisions are handed over. A0 is the layout
+of run r13. B0 is the hold and transition ECO of run r14 on A0's routed
+database, with RTL, ports, pins, outline, macros, power grid and clock tree
+unchanged.
+
+Release 1.0 had a die of 249.912 x 159.840 um. Release 1.1 keeps every
+pin on the edge, layer and track that it had in release 1.0 (the pin plan
+``flow/pin_plan.txt`` gives each pin's offset from the die's lower left
+corner along its edge), so only the north and east edges move, by 2.16 and
+1.08 um. The east pins keep their heights and move with the east edge.
 
 ``make views`` writes A0's views into ``build/views/a0`` from the finished
 database, and B0's into ``build/views/b0`` from the ECO database. Each
@@ -27,8 +34,7 @@ File                     Content
 ``dcmp.lef``             Abstract, with every layer in use blocked over the die
 ``dcmp.def``             Placed and routed design
 ``dcmp.v``               Routed netlist without filler cells
-``dcmp_ss.spef``         Parasitics of the routed nets, also as
-                         ``dcmp_ff.spef`` and ``dcmp_tt.spef``
+``dcmp.spef``            Parasitics of the routed nets, for every corner
 ``dcmp_ss.lib``          Timing model at SS (0.63 V, 100 C)
 ``dcmp_ff.lib``          Timing model at FF
 ``dcmp_func.sdc``        Constraints of mode ``func`` as numbers
@@ -41,16 +47,17 @@ can therefore take either revision without a floorplan change. Only the
 netlist, layout, parasitics, timing models and constraints differ.
 
 The GDS, DEF and netlist are copies of each revision's layout outputs. The
-parasitics are extracted by the router from the routed database with the
-platform's rules. The rules hold one model, so the SS, FF and TT files
-are the same extraction. Each timing model is written in a session with
+parasitics are extracted by OpenROAD from the routed DEF with the
+platform's rules, the extraction that the block's transition checks were
+run with and that agreed with sign-off's to 0.1 ps. The kit has one set of
+RC rules, so the one SPEF serves the SS, FF and TT corners. Each timing model is written in a session with
 only its own corner's libraries loaded, from the revision's functional
 constraints (A0 ``func.sdc``, B0 ``func_b0.sdc``) read without the input
 driver, since a model would count the driver into every arc and a session
 with both corners gives the fast model the slow clock-to-output delays. In
-the A0 views that the release run r12 wrote, the clock-to-output arc of
-``m_axis_tvalid`` at the smallest load reads 427.7 ps in the SS model and
-246.7 ps in the FF model.
+the A0 views of run r13, the clock-to-output arc of ``m_axis_tvalid`` at
+the smallest load and input slew reads 406.7 ps (rise) in the SS model and
+234.2 ps in the FF model.
 Each mode's constraints are written in a session of their own, with the
 tree built and the input driver included. They apply to the revision's
 netlist, not to its timing model.
@@ -69,28 +76,32 @@ registers are clocked as given in the table below.
 =========  ====================  ====================
 Revision   SS                    FF
 =========  ====================  ====================
-A0 (r09)   146.7 to 374.2 ps     93.1 to 227.4 ps
-B0 (r10)   146.7 to 367.7 ps     93.1 to 222.6 ps
+A0 (r13)   180.1 to 363.3 ps     114.5 to 227.9 ps
+B0 (r14)   180.1 to 357.1 ps     114.5 to 223.1 ps
 =========  ====================  ====================
 
-In sign-off run r09 the mean arrival at the registers that face the ports
-was 338.2 ps at SS, and their spread about that mean (port skew) 9.2 ps,
+In sign-off run r13 the mean arrival at the registers that face the ports
+was 300.6 ps at SS, and their spread about that mean (port skew) 13.7 ps,
 against 41.65 ps allowed. The port budgets of the specification (300 ps
 at the inputs and 420 ps at the outputs of the 833 ps period) are taken
 against that mean arrival, so the top's budget for a path into or out of
-the block starts there, not at ``clk``. The slack that the block leaves
-within those budgets on the A0 layout, read with sign-off's parasitics of
-run r09, is given in the table below.
+the block starts there, not at ``clk``. The worst slack of the paths from
+the ``s_axis_*`` inputs and to the ``m_axis_*`` and ``evt_*`` outputs,
+timed with the functional constraints of each revision and sign-off's
+parasitics of its run, with the clock tree propagated, is given in the
+table below.
 
 =================  ==================  ==================
 Ports              Setup at SS         Hold at FF
 =================  ==================  ==================
-Inputs             +38.3 ps            +10.3 ps
-Outputs            +131.0 ps           +48.3 ps
+Inputs, A0 (r13)   +105.8 ps           +10.1 ps
+Outputs, A0 (r13)  +87.9 ps            +28.9 ps
+Inputs, B0 (r14)   +84.4 ps            +12.9 ps
+Outputs, B0 (r14)  +87.9 ps            +23.9 ps
 =================  ==================  ==================
 
-Hold at FF inside the block has 9.7 ps of slack in A0 (5 ps of
-uncertainty) and 4.7 ps in B0 (10 ps), and flat timing across a
+Hold at FF inside the block has 7.4 ps of slack in A0 (5 ps of
+uncertainty) and 1.3 ps in B0 (10 ps), and flat timing across a
 hierarchy commonly reads hold a few ps worse than the block alone. The top
 should time the block flat (netlist and SPEF) at least once, rather than
 from the models alone.
@@ -98,11 +109,11 @@ from the models alone.
 3. Power and scan
 =================
 
-Sign-off run r09 read a static drop of 1.43% on ``VDD`` and 1.11% on
-``VSS`` with ideal supplies at the twelve M9 pin shapes of each net, which
-is under half of the 3% budget of each rail. The top's own grid drop
-comes on top of that. The power on the sign-off workload was 87.7 mW at
-TT, 59 mW of it in the SRAM estimate of 4 mW per bank.
+Sign-off run r13 read a static drop of 1.82% on ``VDD`` and 1.36% on
+``VSS`` with ideal supplies at the M9 pin shapes of each net, against the
+3% budget of each rail. The top's own grid drop comes on top of that. The
+power on the sign-off workload was 88.0 mW at TT, 59.2 mW of it in the
+SRAM estimate of 4 mW per bank.
 
 The block has eight scan chains of 1,494 or 1,495 flip-flops (11,958 in
 all), from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz with
@@ -116,10 +127,10 @@ routed layout in simulation.
 
 B0 raises the hold uncertainty from 5 to 10 ps in both modes and lowers
 the max transition on data from 150 to 110 ps, with clock nets still at
-80 ps. The ECO repaired the transition of the 26 data pins of A0 over
-110 ps by buffering and resizing, and needed no hold buffer. It added 36
-cells, resized 26 and moved 17 of A0's 68,186 aside by legalization. The
-change list, with each cell's master and, for a move, its old and new
+80 ps. The ECO repaired the transition of the 59 data pins of A0 over
+110 ps by buffering and resizing, and added 390 hold buffers for the
+raised uncertainty. It added 469 cells, resized 129 and moved 45 of A0's
+68,982 aside by legalization. The change list, with each cell's master and, for a move, its old and new
 place, is ``eco/b0_changes.txt``, written by the ECO stage.
 
 5. Limits of the figures
@@ -127,6 +138,7 @@ place, is ``eco/b0_changes.txt``, written by the ECO stage.
 
 Paths that touch the SRAM are estimates, because the macro has a typical
 timing view only. The DRC deck of sign-off ran on 80 of the die's 400
-windows in each whole run, and four draws on each released layout (run
-r12) covered 188 of them. ASAP7 has no LVS deck here, so LVS traced
+windows in each whole run. Nine draws on A0 (run r15) checked 257 of
+them, holding 89.1% of the signal wiring, and the other windows were not
+checked. ASAP7 has no LVS deck here, so LVS traced
 metal and vias to the cells' pins without extracting devices.

@@ -27,11 +27,13 @@ r10  B0 whole sign-off   +19.1       0        +4.7 (FF)  0         0    9,591   
 r11  Both, from empty    +19.1       0        +4.7 (FF)  0         0    9,591   ``r11_signoff_from_empty.rst``
 r12  Release, both       +19.1       0        +4.7 (FF)  0         0    9,591   ``r12_release.rst``
 r13  Whole sign-off      +37.2       0        +7.4 (FF)  0         0    9,648   ``r13_outline.rst``
+r14  B0 whole sign-off   +37.2       0        +1.3 (FF)  0         0    9,684   ``r14_b0_outline.rst``
+r15  DRC draws           --          --       --         --        0    --      ``r15_drc_coverage.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
 with ``signoff run signoff/dcmp.toml --record`` in run r13 and its
 ``dcmp_b0`` rows with ``signoff run signoff/dcmp_b0.toml --record`` in run
-r10, and its record check
+r14, and its record check
 holds every later whole run to those figures within 2%. It is written anew
 only by running that command again; it is not edited by hand.
