@@ -29,6 +29,7 @@ r12  Release, both       +19.1       0        +4.7 (FF)  0         0    9,591   
 r13  Whole sign-off      +37.2       0        +7.4 (FF)  0         0    9,648   ``r13_outline.rst``
 r14  B0 whole sign-off   +37.2       0        +1.3 (FF)  0         0    9,684   ``r14_b0_outline.rst``
 r15  DRC draws           --          --       --         --        0    --      ``r15_drc_coverage.rst``
+r16  Release, both       +37.2       0        +1.3 (FF)  0         0    9,684   ``r16_release.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
