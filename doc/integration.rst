@@ -129,7 +129,7 @@ B0 raises the hold uncertainty from 5 to 10 ps in both modes and lowers
 the max transition on data from 150 to 110 ps, with clock nets still at
 80 ps. The ECO repaired the transition of the 59 data pins of A0 over
 110 ps by buffering and resizing, and added 390 hold buffers for the
-raised uncertainty. It added 469 cells, resized 129 and moved 45 of A0's
+raised uncertainty. It added 469 cells, resized 131 and moved 55 of A0's
 68,982 aside by legalization. The change list, with each cell's master and, for a move, its old and new
 place, is ``eco/b0_changes.txt``, written by the ECO stage.
 

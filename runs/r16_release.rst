@@ -97,7 +97,9 @@ DRC, LVS, router markers        0, 0, 0          0, 0, 0
 
 The README had given B0's displaced cells as 0.07%, the figure of its first
 build (45 cells, run r14); ``make check_b0`` measured 55 of 68,982, 0.08%,
-as the record of run r14 gives.
+as the record of run r14 gives. The integration notes had given the same
+first build's 129 resized and 45 moved cells; they now give 131 and 55, as
+the change list of both builds holds.
 
 The RTL check's compare points
 ===============================
