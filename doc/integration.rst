@@ -138,7 +138,7 @@ place, is ``eco/b0_changes.txt``, written by the ECO stage.
 
 Paths that touch the SRAM are estimates, because the macro has a typical
 timing view only. The DRC deck of sign-off ran on 80 of the die's 400
-windows in each whole run. Nine draws on A0 (run r15) checked 257 of
-them, holding 89.1% of the signal wiring, and the other windows were not
-checked. ASAP7 has no LVS deck here, so LVS traced
+windows in each whole run. Twenty-two draws on each revision (run r15)
+checked 300 of them on A0 and 299 on B0, holding 95.3% and 95.2% of the
+signal wiring, and the other windows were not checked. ASAP7 has no LVS deck here, so LVS traced
 metal and vias to the cells' pins without extracting devices.
