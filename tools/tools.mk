@@ -55,6 +55,7 @@ LEFS      = $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_
 
 RTL_FILES   ?= $(wildcard rtl/*.sv)
 SYN_SDC     ?= constraints/flow.sdc
+SYN_SDC_FILES ?= $(filter-out %_b0.sdc $(foreach grade,$(GRADES),%_$(grade).sdc),$(wildcard constraints/*.sdc))
 SYN_THREADS ?= 4
 
 # The constraints source sign-off's helper, which synthesis reads only from a
@@ -63,7 +64,7 @@ SIGNOFF_DIR ?= $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 syn: $(SYN_DIR)/dcmp.v
 
-$(SYN_DIR)/dcmp.v: tools/syn.tcl $(RTL_FILES) $(filter-out %_b0.sdc,$(wildcard constraints/*.sdc)) $(LIB_SS)
+$(SYN_DIR)/dcmp.v: tools/syn.tcl $(RTL_FILES) $(SYN_SDC_FILES) $(LIB_SS)
 	rm -rf $(SYN_DIR)/stages
 	mkdir -p $(SYN_DIR)
 	SYN_DIR=$(SYN_DIR) SYN_RTL="$(RTL_FILES)" SYN_SDC=$(SYN_SDC) SYN_SDC_DIR=$(SIGNOFF_DIR) \
@@ -131,13 +132,17 @@ $(SIM_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
-# Every run of design.json's bench, four-state, at the functional period
+# Every run of the design file's bench, four-state, at the period of its
+# first clock
+DESIGN_JSON ?= design.json
+
 sim: $(SIM_CELLS)
-	@files=$$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
-	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	@files=$$(python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
+	period=$$(python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])'); \
+	python3 -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
-	  $(SIM) sim --timescale 1ns/1ps -nospecify -v $(SIM_CELLS) $$files --top dcmp_tb $$args +period_ns=0.833 \
+	  $(SIM) sim --timescale 1ns/1ps -nospecify -v $(SIM_CELLS) $$files --top dcmp_tb $$args +period_ns=$$period \
 	    > $(SIM_DIR)/$$name.log 2>&1; \
 	  last=$$(tail -n 1 $(SIM_DIR)/$$name.log); \
 	  echo "sim $$name: $$last"; \
