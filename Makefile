@@ -2,16 +2,46 @@
 # Makefile : build targets of the dcmp block
 # ============================================================================
 
+# A grade of the block, such as the 1.3 GHz grade (make GRADE=1300 ...), is
+# built beside A0 in build folders of its own, from its own constraint files
+# (constraints/*_<grade>.sdc), layout settings (flow/settings/grade_<grade>)
+# and design file (design_<grade>.json). Without GRADE, make builds A0, and
+# A0's file lists and stamps leave every grade's files out.
+GRADES := 1300
+GRADE  ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of the grades: $(GRADES))
+endif
+SYN_DIR   := build/syn_$(GRADE)
+SYN_SDC   := constraints/flow_$(GRADE).sdc
+SYN_SDC_FILES := constraints/clock.sdc constraints/ports.sdc $(wildcard constraints/*_$(GRADE).sdc)
+DESIGN_JSON   := design_$(GRADE).json
+SIM_DIR       := build/sim_$(GRADE)
+CHECK_DIR     := build/checks_$(GRADE)
+endif
+
 include tools/tools.mk
 
 SHELL       := /bin/bash
 BUILD       := build
+ifeq ($(GRADE),)
 PNR_DIR     := $(BUILD)/flow
-NETLIST     := $(SYN_DIR)/dcmp.v
 SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 SDC_FLOW    := constraints/flow.sdc
-SDC_FILES   := $(filter-out %_b0.sdc,$(wildcard constraints/*.sdc))
+SDC_FILES   := $(filter-out %_b0.sdc $(foreach grade,$(GRADES),%_$(grade).sdc),$(wildcard constraints/*.sdc))
+GRADE_SETTINGS =
+else
+PNR_DIR     := $(BUILD)/flow_$(GRADE)
+SDC_FUNC    := constraints/func_$(GRADE).sdc
+SDC_SHIFT   := constraints/shift_$(GRADE).sdc
+SDC_FLOW    := constraints/flow_$(GRADE).sdc
+SDC_FILES   := $(SYN_SDC_FILES)
+GRADE_SETTINGS = $(wildcard flow/settings/grade_$(GRADE)/common.tcl flow/settings/grade_$(GRADE)/$(1).tcl)
+export FLOW_GRADE := $(GRADE)
+endif
+NETLIST     := $(SYN_DIR)/dcmp.v
 STAGES      := floorplan pdn scan_swap global_place scan_stitch detail_place cts route finish
 
 export PNR_DIR   := $(abspath $(PNR_DIR))
@@ -45,7 +75,8 @@ route_inputs        := $(PNR_DIR)/cts.odb $(SDC_FILES)
 finish_inputs       := $(PNR_DIR)/route.odb $(SDC_FILES)
 
 define stage_rules
-$(PNR_DIR)/$(1).stamp: $($(1)_inputs) flow/settings/common.tcl $(wildcard flow/settings/$(1).tcl) flow/$(1).tcl FORCE | $(PNR_DIR)
+$(PNR_DIR)/$(1).stamp: $($(1)_inputs) flow/settings/common.tcl $(wildcard flow/settings/$(1).tcl) $(call GRADE_SETTINGS,$(1)) \
+  flow/$(1).tcl FORCE | $(PNR_DIR)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
@@ -92,6 +123,26 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 	@mv -f $@.tmp $@
 
 gds: $(PNR_DIR)/final.gds
+
+ifeq ($(GRADE),)
+
+# ---------------------------------------------------------------------------
+# Grades
+# ---------------------------------------------------------------------------
+
+# A grade's layout is built by a make of its own (GRADE=<grade>), whose
+# stages follow the content of their inputs, so asking for its files here
+# only builds what changed.
+define grade_rules
+$(addprefix $(BUILD)/flow_$(1)/,finish.odb final.gds final.def final.v): grade_$(1) ;
+
+grade_$(1):
+	@$$(MAKE) --no-print-directory GRADE=$(1) gds $(BUILD)/flow_$(1)/final.v
+
+.PHONY: grade_$(1)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 
 # ---------------------------------------------------------------------------
 # B0 stepping
@@ -185,25 +236,38 @@ $(VIEW_DIR)/$(1)/views.done: $(VIEW_DIR)/$(1)/views.stamp
 	@touch $$@
 endef
 
-$(foreach revision,a0 b0,$(eval $(call view_rules,$(revision))))
+# Each grade's views come from its finished layout, built by a make of its
+# own, and its own constraints.
+$(foreach grade,$(GRADES),$(eval view_$(grade)_db     := $(BUILD)/flow_$(grade)/finish.odb))
+$(foreach grade,$(GRADES),$(eval view_$(grade)_layout := $(addprefix $(BUILD)/flow_$(grade)/,final.gds final.def final.v)))
+$(foreach grade,$(GRADES),$(eval view_$(grade)_suffix := _$(grade)))
 
-# Pins and outline are frozen for B0, so its abstract and its DEF pins
-# must equal A0's.
-views: $(VIEW_DIR)/a0/views.done $(VIEW_DIR)/b0/views.done
-	@cmp -s $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/b0/dcmp.lef || { \
-	  echo "views: b0/dcmp.lef differs from a0/dcmp.lef" >&2; \
-	  diff $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/b0/dcmp.lef | head -n 20; exit 1; }
-	@echo "views: b0/dcmp.lef equals a0/dcmp.lef"
-	@for revision in a0 b0; do \
+$(foreach revision,a0 b0 $(GRADES),$(eval $(call view_rules,$(revision))))
+
+# Pins and outline are frozen for B0 and held to A0's for every grade, so
+# their abstracts and DEF pins must equal A0's.
+views: $(foreach revision,a0 b0 $(GRADES),$(VIEW_DIR)/$(revision)/views.done)
+	@for revision in b0 $(GRADES); do \
+	  cmp -s $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/$$revision/dcmp.lef || { \
+	    echo "views: $$revision/dcmp.lef differs from a0/dcmp.lef" >&2; \
+	    diff $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/$$revision/dcmp.lef | head -n 20; exit 1; }; \
+	  echo "views: $$revision/dcmp.lef equals a0/dcmp.lef"; \
+	done
+	@for revision in a0 b0 $(GRADES); do \
 	  sed -n -e '/^DIEAREA/p' -e '/^PINS/,/^END PINS/p' $(VIEW_DIR)/$$revision/dcmp.def > $(VIEW_DIR)/$$revision/pins.def; \
 	done
-	@cmp -s $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/b0/pins.def || { \
-	  echo "views: the die area or pins of b0/dcmp.def differ from a0's" >&2; \
-	  diff $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/b0/pins.def | head -n 20; exit 1; }
-	@echo "views: die area and $$(grep -c '^ *- ' $(VIEW_DIR)/b0/pins.def) pins of b0/dcmp.def equal a0's"
-	@ls -l $(VIEW_DIR)/a0 $(VIEW_DIR)/b0 | grep -E ' dcmp|:$$'
+	@for revision in b0 $(GRADES); do \
+	  cmp -s $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/$$revision/pins.def || { \
+	    echo "views: the die area or pins of $$revision/dcmp.def differ from a0's" >&2; \
+	    diff $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/$$revision/pins.def | head -n 20; exit 1; }; \
+	  echo "views: die area and $$(grep -c '^ *- ' $(VIEW_DIR)/$$revision/pins.def) pins of $$revision/dcmp.def equal a0's"; \
+	done
+	@ls -l $(foreach revision,a0 b0 $(GRADES),$(VIEW_DIR)/$(revision)) | grep -E ' dcmp|:$$'
 
 .PHONY: views
+
+endif
+
 
 # ---------------------------------------------------------------------------
 # Reports and checks

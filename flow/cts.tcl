@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/cts.tcl
+grade_settings cts
 
 open_stage_corners detail_place
 read_constraints $::env(SDC_FLOW)
@@ -330,7 +331,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 
 # Hold is repaired in one pass with the SRAM inputs under the raised

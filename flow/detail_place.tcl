@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/settings/common.tcl
+grade_settings detail_place
 
 open_stage scan_stitch
 read_constraints $::env(SDC_FLOW)
@@ -29,7 +30,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 
 # Setup repair leaves some nets over the slew limit, so the electrical

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/finish.tcl
+grade_settings finish
 
 open_stage_corners route
 set ::clock_tree_built 1

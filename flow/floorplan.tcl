@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/floorplan.tcl
+grade_settings floorplan
 
 read_libraries
 read_verilog $::env(NETLIST)
@@ -57,6 +58,19 @@ set core_height [expr {max(1, round($core_height / $row_group)) * $row_group}]
 set core_width  [expr {$core_area / $core_height}]
 set core_width  [expr {max($core_width, $band_width + 2 * $min_side_width)}]
 set core_width  [expr {ceil($core_width / $step - 1e-9) * $step}]
+
+# A grade takes the core as figures (core_size, width and height in um), so
+# that its outline and pins equal A0's whatever its netlist's area. They
+# must lie on the same grid of sites and row groups.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  foreach {figure grid} [list $core_width $step $core_height $row_group] {
+    if {abs($figure / $grid - round($figure / $grid)) > 1e-6} {
+      error "floorplan: core figure $figure um is off its grid of $grid um"
+    }
+  }
+  puts [format "floorplan: core taken as figures, %.3f x %.3f um" $core_width $core_height]
+}
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core sized %.1f um2, %.3f x %.3f um (%.1f um2)" \
   $cell_area $macro_area $core_area $core_width $core_height [expr {$core_width * $core_height}]]

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/global_place.tcl
+grade_settings global_place
 
 open_stage scan_swap
 read_constraints $::env(SDC_FLOW)
@@ -47,11 +48,13 @@ lappend blockages [create_blockage -max_density $edge_density -region [list \
 # Placement
 # ---------------------------------------------------------------------------
 
+begin_sizing_limit
 global_placement \
   -timing_driven \
   -routability_driven \
   -density $place_density \
   -random_seed $place_seed
+end_sizing_limit
 
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/pdn.tcl
+grade_settings pdn
 
 open_stage floorplan
 set block [ord::get_db_block]

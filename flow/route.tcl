@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/route.tcl
+grade_settings route
 
 open_stage_corners cts
 set ::clock_tree_built 1
@@ -54,7 +55,7 @@ puts "route: first global route has $edges edges over the adjusted capacity, $sh
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
-repair_timing -setup
+repair_setup
 raise_ram_hold_uncertainty
 repair_timing -hold -hold_margin $hold_margin
 restore_ram_hold_uncertainty

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/scan_stitch.tcl
+grade_settings scan_stitch
 
 open_stage global_place
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/settings/common.tcl
 source [file dirname [info script]]/settings/scan_swap.tcl
+grade_settings scan_swap
 
 open_stage pdn
 set block [ord::get_db_block]

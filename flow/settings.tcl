@@ -12,3 +12,8 @@ foreach stage {floorplan pdn scan_swap global_place scan_stitch detail_place cts
     source $stage_settings
   }
 }
+
+# A grade's settings follow, as each stage reads them.
+foreach stage {floorplan pdn scan_swap global_place scan_stitch detail_place cts route finish} {
+  grade_settings $stage
+}

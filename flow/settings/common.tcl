@@ -134,6 +134,52 @@ proc read_constraints {sdc_file} {
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::signal_bottom_layer-$::signal_top_layer \
     -clock $::clock_bottom_layer-$::signal_top_layer
+  # A grade may steer sizing and buffering (opt_config, the options of
+  # set_opt_config); A0 sets none.
+  if {[info exists ::opt_config]} {
+    set_opt_config {*}$::opt_config
+  }
+}
+
+# A grade may size for setup under a looser transition limit than its
+# constraints' (sizing_max_transition, in ps): the placer's timing-driven
+# sizing and setup repair then choose cells for speed and area, and the
+# transition repair that follows them works to the constraints' limit with
+# the slew margin. A0 sets none, and its repairs run as they stand.
+proc design_max_transition {} {
+  set limit ""
+  set file [open $::env(SDC_FLOW)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+      set limit $value
+    }
+  }
+  close $file
+  if {$limit eq ""} {
+    error "no data transition limit in [file tail $::env(SDC_FLOW)]"
+  }
+  return $limit
+}
+
+proc begin_sizing_limit {} {
+  if {[info exists ::sizing_max_transition]} {
+    set_max_transition $::sizing_max_transition [current_design]
+  }
+}
+
+proc end_sizing_limit {} {
+  if {[info exists ::sizing_max_transition]} {
+    set_max_transition [design_max_transition] [current_design]
+  }
+}
+
+proc repair_setup {} {
+  begin_sizing_limit
+  repair_timing -setup
+  if {[info exists ::sizing_max_transition]} {
+    end_sizing_limit
+    repair_design -slew_margin $::slew_margin
+  }
 }
 
 proc check_endpoints {stage} {
@@ -469,4 +515,29 @@ proc report_ram_clocks {file_name} {
 proc save_stage {name} {
   write_db $::pnr_dir/$name.odb.tmp
   file rename -force $::pnr_dir/$name.odb.tmp $::pnr_dir/$name.odb
+}
+
+# ---------------------------------------------------------------------------
+# Grades
+# ---------------------------------------------------------------------------
+
+# A grade of the block (make GRADE=...) keeps its changed settings in a
+# folder of its own, grade_<name>, read after the stage's own settings:
+# its common.tcl first, then the stage's file. A0 sets no grade.
+set grade_settings_dir [file dirname [info script]]
+
+proc grade_settings {stage} {
+  if {![info exists ::env(FLOW_GRADE)] || $::env(FLOW_GRADE) eq ""} {
+    return
+  }
+  set folder [file join $::grade_settings_dir grade_$::env(FLOW_GRADE)]
+  if {![file isdirectory $folder]} {
+    error "grade $::env(FLOW_GRADE) has no settings folder [file tail $folder]"
+  }
+  foreach name [list common $stage] {
+    set file [file join $folder $name.tcl]
+    if {[file exists $file]} {
+      uplevel #0 [list source $file]
+    }
+  }
 }
