@@ -71,7 +71,7 @@ global_place_inputs := $(PNR_DIR)/scan_swap.odb $(SDC_FILES)
 scan_stitch_inputs  := $(PNR_DIR)/global_place.odb $(SDC_FILES)
 detail_place_inputs := $(PNR_DIR)/scan_stitch.odb $(SDC_FILES)
 cts_inputs          := $(PNR_DIR)/detail_place.odb $(SDC_FILES)
-route_inputs        := $(PNR_DIR)/cts.odb $(SDC_FILES)
+route_inputs        := $(PNR_DIR)/cts.odb $(SDC_FILES) flow/mend.tcl
 finish_inputs       := $(PNR_DIR)/route.odb $(SDC_FILES)
 
 define stage_rules
@@ -403,13 +403,17 @@ ci_early: $(PNR_DIR)/placed.def
 
 SIGNOFF_B0_CONFIG := signoff/dcmp_b0.toml
 
-# The whole sign-off runs of A0 and B0, and the project's own checks of
-# both routed layouts. Every part runs even when an earlier one fails, and
-# the target fails if any did.
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0.v $(ECO_DIR)/b0_changes.txt
+# The whole sign-off runs of A0, B0 and each grade, one after another, and
+# the project's own checks of every routed layout. Every part runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0.v $(ECO_DIR)/b0_changes.txt \
+  $(foreach grade,$(GRADES),grade_$(grade))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	signoff run $(SIGNOFF_B0_CONFIG) --out $(SIGNOFF_OUT)/b0 || status=1; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/dcmp_$$grade.toml --out $(SIGNOFF_OUT)/g$$grade || status=1; \
+	done; \
 	for revision in a0 b0; do \
 	  layout=$(PNR_DIR)/final.def; [ $$revision = b0 ] && layout=$(ECO_DIR)/b0.def; \
 	  for check in check_metrics check_clock check_clock_slew check_scan; do \
@@ -419,4 +423,24 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0
 	for check in check_floorplan check_reset check_b0; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory grade_checks GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
+
+# The project's own checks of a grade's placed and routed layouts
+grade_checks:
+	@test -n "$(GRADE)" || { echo "grade_checks: give GRADE" >&2; exit 1; }
+	@status=0; \
+	for layout in $(PNR_DIR)/placed.def $(PNR_DIR)/final.def; do \
+	  stage=$$(basename $$layout .def); \
+	  for check in check_metrics check_floorplan check_scan; do \
+	    $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$$layout CHECK_DIR=$(CHECK_DIR)/$$stage || status=1; \
+	  done; \
+	done; \
+	for check in check_clock check_clock_slew; do \
+	  $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_DIR=$(CHECK_DIR)/final || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: grade_checks

@@ -101,6 +101,12 @@ if {$markers > 0} {
   error "route: $markers routing markers remain, listed in [file tail $drc_report]"
 }
 
+# A grade mends the transitions of the routed layout (mend_rounds); A0
+# mends none.
+if {[info exists mend_rounds]} {
+  source [file join [file dirname [info script]] mend.tcl]
+}
+
 # ---------------------------------------------------------------------------
 # Checks and reports
 # ---------------------------------------------------------------------------

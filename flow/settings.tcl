@@ -13,7 +13,8 @@ foreach stage {floorplan pdn scan_swap global_place scan_stitch detail_place cts
   }
 }
 
-# A grade's settings follow, as each stage reads them.
-foreach stage {floorplan pdn scan_swap global_place scan_stitch detail_place cts route finish} {
+# A grade's settings follow, as each stage reads them, and then those of
+# its checks alone (checks.tcl), which no stage reads.
+foreach stage {floorplan pdn scan_swap global_place scan_stitch detail_place cts route finish checks} {
   grade_settings $stage
 }

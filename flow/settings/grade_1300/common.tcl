@@ -8,6 +8,9 @@
 # of them works to 110 ps with the slew margin of 20%, as A0's to 150 ps.
 set sizing_max_transition 150
 
-# Hold repair aims at 15 ps over zero, as in A0 (5 ps of uncertainty and a
-# margin of 10), now 10 ps of the grade's uncertainty and a margin of 5.
-set hold_margin           5
+# Hold repair works to the grade's 10 ps of uncertainty with a margin of
+# 3 ps. With a margin of 5 ps the flow's timer read +6.1 ps at FF on the
+# routed layout and sign-off +6.0 ps (run r18), so the timers agree within
+# a picosecond here; the 3,093 hold buffers of that run, 1,000 more than
+# A0's, took the routed layout over the utilization band.
+set hold_margin           3

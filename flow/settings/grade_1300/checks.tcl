@@ -1,0 +1,9 @@
+# ============================================================================
+# grade_1300/checks.tcl : settings of the checks of the 1.3 GHz grade
+# ============================================================================
+
+# The floorplan check grows the placed cell area by the share that the
+# grade's own layout measured from detailed placement to routing: 9,690.0
+# to 9,987.3 um2 of cells with taps (make check_metrics, run r18), 3.07%,
+# where A0 measured 2.34%. The grade's tree and hold buffers are larger.
+set routing_growth        0.0307
