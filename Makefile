@@ -428,13 +428,17 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0
 	done; \
 	exit $$status
 
-# The project's own checks of a grade's placed and routed layouts
+# The project's own checks of a grade's placed and routed layouts. The
+# floorplan check reads the placed layout alone, as for A0, since the routed
+# one holds fillers and the tree's and hold repair's cells; sign-off's
+# [frozen] table holds the routed pins, their order and the outline to A0's.
 grade_checks:
 	@test -n "$(GRADE)" || { echo "grade_checks: give GRADE" >&2; exit 1; }
 	@status=0; \
+	$(MAKE) --no-print-directory check_floorplan CHECK_LAYOUT=$(PNR_DIR)/placed.def || status=1; \
 	for layout in $(PNR_DIR)/placed.def $(PNR_DIR)/final.def; do \
 	  stage=$$(basename $$layout .def); \
-	  for check in check_metrics check_floorplan check_scan; do \
+	  for check in check_metrics check_scan; do \
 	    $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$$layout CHECK_DIR=$(CHECK_DIR)/$$stage || status=1; \
 	  done; \
 	done; \

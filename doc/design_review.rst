@@ -193,7 +193,59 @@ Their IDs belong to this review and are separate from those of section 2.
 |     |          | cut falls on the logic below.    |                                |                        |
 +-----+----------+----------------------------------+--------------------------------+------------------------+
 
-4. Status
+4. Review of the 1.3 GHz grade
+==============================
+
+The plan for a 1.3 GHz grade on the footprint of release 1.1 was reviewed
+against the requirements and the repository at release 1.1, across ordinary
+operation, limits and mode changes, and the budgets. Its five findings,
+all fixed in the plan, are listed in the table below. Their IDs belong to
+this review.
+
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| ID  | Severity | Failing case                     | Fix                            | Covered by             |
++=====+==========+==================================+================================+========================+
+| T1  | High     | The floorplan sizes the core     | The grade's core and die are   | ``[frozen]`` table of  |
+|     |          | from the netlist's area and      | figures equal to release       | ``signoff/             |
+|     |          | rounds the width to the site     | 1.1's. Its pins, pin order and | dcmp_1300.toml`` in    |
+|     |          | grid: about 4 um2 more           | outline are held to A0's       | the grade's whole      |
+|     |          | synthesized area moves the east  | routed DEF by a ``[frozen]``   | sign-off (r19) and     |
+|     |          | edge and the pins with it, and   | table, and its LEF abstract is | release run (r20);     |
+|     |          | about 18 um2 more gives a die    | compared. VT is spent before   | LEF, die and pins      |
+|     |          | over the goal. With the die      | area, and the growth from      | compared by ``make     |
+|     |          | pinned, 56.5% leaves about       | placement to routing is        | views`` (r20);         |
+|     |          | 135 um2 beyond A0's 9,816 um2.   | measured on the grade.         | utilization checks on  |
+|     |          |                                  |                                | the grade (r18, r20)   |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| T2  | High     | Six engines at 1.3 GHz and 0.900 | The grade's workload bar is    | ``goals`` check of the |
+|     |          | beats per cycle carry 898.6      | 902 beats per 1,000 cycles.    | grade's whole sign-off |
+|     |          | Gb/s, short of 900 Gb/s.         |                                | (r19, r20)             |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| T3  | High     | The bench and the power check    | The grade has its own design   | ``bench``, ``power``   |
+|     |          | take their period from the       | file, ``design_1300.json``,    | and ``ir`` checks of   |
+|     |          | design file (0.833 ns). A shared | with a 0.769 ns clock.         | the grade's whole      |
+|     |          | file fails the grade's power     |                                | sign-off (r19, r20)    |
+|     |          | check and leaves its IR drop     |                                |                        |
+|     |          | unjudged; changing it breaks A0  |                                |                        |
+|     |          | and B0.                          |                                |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| T4  | High     | A0's constraints set 833 ps,     | The grade's own files set the  | Rebuilds of A0 and B0  |
+|     |          | its uncertainties and limits in  | period before the shared files | after the flow changes |
+|     |          | shared files, and bound the      | and the hold uncertainty and   | (r19) and in the       |
+|     |          | reset port to one period. New    | data limit after them; A0's    | release run (r20),     |
+|     |          | files matched by A0's wildcards  | file lists leave them out.     | equal to release 1.1   |
+|     |          | would restamp A0, B0 and views.  |                                | byte for byte; reset   |
+|     |          |                                  |                                | path timed at 769 ps   |
+|     |          |                                  |                                | (r19)                  |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+| T5  | Medium   | The input margin was taken from  | The port budget starts from    | Port-path slack of the |
+|     |          | A0 (+105.8 ps at 833 ps). B0's   | B0's figures, with a target at | grade, setup at SS and |
+|     |          | hold margin cost the inputs 21.4 | the first placed run and hold  | hold at FF, placed     |
+|     |          | ps (+84.4 ps in r14), so about   | padding kept off the valid     | (r17) and routed (r19) |
+|     |          | +20 ps remains at 769 ps.        | tree where hold allows.        |                        |
++-----+----------+----------------------------------+--------------------------------+------------------------+
+
+5. Status
 =========
 
 Every bench run named above passes on the RTL of 0d2e560 with the bench of

@@ -972,3 +972,125 @@ in the table below, with the testbench coverage of each.
 |    | refused at grant requests no bank. No      |                         |
 |    | deadlock or credit overrun was found.      |                         |
 +----+--------------------------------------------+-------------------------+
+
+13. The 1.3 GHz grade
+=====================
+
+13.1 Purpose
+------------
+
+Six engines at the measured 912 beats per 1,000 cycles (section 9.4) carry
+841 Gb/s at 1.2 GHz and 911 Gb/s at 1.3 GHz. A grade of the same block at
+1.3 GHz lets the same six engines serve a 900 Gb/s part, which needs
+0.9014 beats per cycle: 900 Gb/s / 6 / 128 bit / 1.3 GHz. Its workload
+bar is therefore 902 beats per 1,000 cycles, not 900, which would give
+898.6 Gb/s.
+
+The grade is a third configuration, ``dcmp_1300``, beside A0 (``dcmp``)
+and B0 (``dcmp_b0``). It shares with A0 the RTL frozen at 0d2e560 with
+``NUM_STREAMS`` at 8, the testbench, the core and die of release 1.1, the
+pin plan (``flow/pin_plan.txt``), the bank band, the channel fences, the
+write-buffer strip in five parts, the power grid and the eight scan
+chains. Its pins, their order and the outline equal A0's routed DEF, so
+the top can take either part. A0 and B0 stay as released in 1.1.
+
+13.2 Targets
+------------
+
+A part taped out after the reliability review of the B0 stepping carries
+its margins, so the grade is built to B0's targets from synthesis on, not
+by an ECO. Its targets are given in the table below.
+
+==============================  =============================================
+Target                          Grade
+==============================  =============================================
+``func`` clock                  769 ps (1.3 GHz, rounded down) at SS, 0.63 V,
+                                100 C
+``shift`` clock                 100 MHz
+Setup uncertainty               25 ps
+Hold uncertainty                10 ps at FF, in both modes
+Max transition                  110 ps on data, 80 ps on clock nets
+Variation                       5% OCV, and the SRAM's 10% derate
+Port budgets                    300 ps input and 420 ps output outside the
+                                block; scan ports at 36% and 50.4% of the
+                                shift period
+SLVT share                      at most 32% of cells
+Hold buffers                    at most 8% of standard-cell area
+Static IR drop                  3% per rail, each SRAM at 4 mW
+Layers                          signals on M1 to M7, power on M8 and M9
+Workload                        at least 902 beats per 1,000 cycles
+Latency                         first beat within 10 cycles
+Die                             at most 39,300 um2
+Utilization                     55.5 to 56.5% of the core, routed
+==============================  =============================================
+
+The port budgets stay in picoseconds: the decoder abuts the west edge and
+the DMA is across the tile, and wire and a neighbour's clock-to-output do
+not scale with the clock. Inside the block that leaves 469 ps less the
+uncertainty for inputs and 349 ps for outputs. The reset port is bounded
+to one period, 769 ps.
+
+13.3 Configuration
+------------------
+
+The grade has its own design file, ``design_1300.json``, whose clock is
+0.769 ns, since the bench takes ``+period_ns`` from the design file's
+first clock and the power check runs at the constraints' period.
+``design.json`` is A0's and B0's and is unchanged. Its constraint files,
+``constraints/func_1300.sdc``, ``shift_1300.sdc`` and ``flow_1300.sdc``,
+set the period before they read the shared clock and port files, so that
+the clock and the reset bound take 769 ps, and set the hold uncertainty
+and the data transition limit after them, since ``clock.sdc`` sets A0's
+values and stays unchanged. The setup uncertainty and the clock-net limit
+are A0's. A0's and B0's file lists and stamps leave the grade's files out.
+
+The flow takes the grade as one variable, ``make GRADE=1300``, with its
+netlist in ``build/syn_1300``, its layout in ``build/flow_1300`` and its
+settings in ``flow/settings/grade_1300``, which each stage reads after its
+own. The floorplan takes the core as figures, 244.512 x 153.360 um, and
+does not size it from the grade's netlist.
+
+13.4 Area budget
+----------------
+
+The die is fixed, so the utilization band fixes the cell area that the
+grade may spend, as derived in the table below.
+
+===============================  ================  ===========================
+Quantity                         Value             Derivation
+===============================  ================  ===========================
+Core area                        37,498 um2        244.512 x 153.360 um
+Macro area                       11,236 um2        section 8.1
+Cells with taps at 56.5%         9,951 um2         37,498 x 0.565 - 11,236
+Cells with taps at 55.5%         9,576 um2         37,498 x 0.555 - 11,236
+A0, routed (run r13)             9,816 um2         ``make check_metrics``
+Room over A0                     135 um2           9,951 - 9,816
+B0's margins (run r14)           36 um2            sign-off cell area, B0
+                                                   9,684 less A0 9,648
+Room for speed                   about 99 um2      135 - 36
+===============================  ================  ===========================
+
+Threshold voltage costs no area, since SLVT and LVT share footprints, and
+A0 used 11.8% SLVT against the cap of 32%. Upsizing, buffers and hold
+buffers are spent where a path report calls for them. The floorplan check
+grows the grade's placed cell area by the share that its own layout
+measured from placement to routing (``flow/settings/grade_1300/checks.tcl``).
+
+13.5 Flow settings
+------------------
+
+The grade's flow differs from A0's in these settings, each found at
+placement or on the routed layout (runs r17 and r18):
+
+* The flow's constraints give ``scan_en`` the whole period for setup.
+  Sign-off holds it constant in both modes, and at 769 ps its budget of
+  300 ps made setup repair chase the clock gates' test enables, which left
+  the data paths 40 ps worse at placement.
+* The placer's timing-driven sizing and setup repair choose cells under
+  A0's transition limit of 150 ps, and the transition repair after each
+  works to 110 ps with a margin of 20%. Under 110 ps in every step the
+  placed cell area was about 400 um2 higher, 4% over A0's.
+* Hold repair works to the 10 ps uncertainty with a margin of 3 ps.
+* After the detailed route, mending rounds hold every data pin to 1 ps
+  under 110 ps by OpenROAD's extraction, with a stronger driver or a
+  buffer among the late loads (``flow/mend.tcl``).

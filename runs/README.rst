@@ -30,6 +30,8 @@ r13  Whole sign-off      +37.2       0        +7.4 (FF)  0         0    9,648   
 r14  B0 whole sign-off   +37.2       0        +1.3 (FF)  0         0    9,684   ``r14_b0_outline.rst``
 r15  DRC draws           --          --       --         --        0    --      ``r15_drc_coverage.rst``
 r16  Release, both       +37.2       0        +1.3 (FF)  0         0    9,684   ``r16_release.rst``
+r17  Grade, placed       +48.8       0        --         --        --   9,690   ``r17_grade_placement.rst``
+r18  Grade, routed       +16.7       0        +5.5 (FF)  0         0    9,987   ``r18_grade_routed.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
