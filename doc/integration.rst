@@ -15,7 +15,8 @@ Rowlock-DCMP integration notes
 ``VDD`` and ``VSS`` on M9. Two revisions are handed over. A0 is the layout
 of run r13. B0 is the hold and transition ECO of run r14 on A0's routed
 database, with RTL, ports, pins, outline, macros, power grid and clock tree
-unchanged.
+unchanged. Release 1.2 adds a 1.3 GHz grade of the same footprint
+(section 5).
 
 Release 1.0 had a die of 249.912 x 159.840 um. Release 1.1 keeps every
 pin on the edge, layer and track that it had in release 1.0 (the pin plan
@@ -133,7 +134,41 @@ raised uncertainty. It added 469 cells, resized 131 and moved 55 of A0's
 68,982 aside by legalization. The change list, with each cell's master and, for a move, its old and new
 place, is ``eco/b0_changes.txt``, written by the ECO stage.
 
-5. Limits of the figures
+5. The 1.3 GHz grade
+====================
+
+Release 1.2 adds the grade ``dcmp_1300`` of run r19, at 769 ps. Its die,
+pins, pin order and LEF abstract equal A0's (``[frozen]`` in its sign-off
+and the comparison of ``make views``), so a top can take it in place of
+A0 or B0 without a floorplan change. ``make views`` writes its views into
+``build/views/1300`` under the same names, with the timing models written
+from ``func_1300.sdc`` one corner a session, and the SDC of each mode from
+``func_1300.sdc`` and ``shift_1300.sdc``.
+
+Its models carry the clock tree as A0's do. The tree is deeper than A0's,
+and its latency at SS after the tree was 309 to 333 ps against A0's 247 to
+276 ps (run r18). The mean arrival at the registers that face
+the ports was 359.3 ps at SS in run r19, with a port skew of 11.9 ps
+against 38.45 ps allowed. The port budgets stay at 300 ps for inputs and
+420 ps for outputs, taken against that mean arrival. The worst slack of
+the port paths, timed with ``func_1300.sdc`` and the parasitics of run
+r19, is given in the table below, with the targets that B0's figures left
+at 769 ps (specification, section 13.2).
+
+=================  ==================  ==================  ================
+Ports              Setup at SS         Hold at FF          Setup target
+=================  ==================  ==================  ================
+Inputs             +25.0 ps            +14.3 ps            +20 ps
+Outputs            +80.8 ps            +39.0 ps            +24 ps
+=================  ==================  ==================  ================
+
+The worst input path runs from ``s_axis_tvalid`` into the ingress skid
+registers, and some of these carry hold buffers at FF. Hold inside the
+grade has 5.5 ps of slack at FF with 10 ps of uncertainty. The static drop
+was 1.20% on ``VDD`` and 1.26% on ``VSS``, and the power on the sign-off
+workload 92.6 mW at TT at 769 ps, 61.3 mW of it in the SRAM estimate.
+
+6. Limits of the figures
 ========================
 
 Paths that touch the SRAM are estimates, because the macro has a typical

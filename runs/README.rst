@@ -32,11 +32,13 @@ r15  DRC draws           --          --       --         --        0    --      
 r16  Release, both       +37.2       0        +1.3 (FF)  0         0    9,684   ``r16_release.rst``
 r17  Grade, placed       +48.8       0        --         --        --   9,690   ``r17_grade_placement.rst``
 r18  Grade, routed       +16.7       0        +5.5 (FF)  0         0    9,987   ``r18_grade_routed.rst``
+r19  Grade, sign-off     +25.0       0        +5.5 (FF)  0         0    9,820   ``r19_grade_signoff.rst``
+r20  Release, all three  +25.0       0        +1.3 (FF)  0         0    9,820   ``r20_release.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
-with ``signoff run signoff/dcmp.toml --record`` in run r13 and its
+with ``signoff run signoff/dcmp.toml --record`` in run r13, its
 ``dcmp_b0`` rows with ``signoff run signoff/dcmp_b0.toml --record`` in run
-r14, and its record check
-holds every later whole run to those figures within 2%. It is written anew
+r14 and its ``dcmp_1300`` rows with ``signoff run signoff/dcmp_1300.toml
+--record`` in run r19. Its record check holds every later whole run to those figures within 2%. It is written anew
 only by running that command again; it is not edited by hand.

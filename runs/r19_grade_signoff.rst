@@ -52,7 +52,7 @@ Power on the workload, TT       88.0 mW         88.0 mW         92.6 mW
 Static IR drop, VDD / VSS       1.82 / 1.36%    --              1.20 / 1.26%
 Workload, first beat            912, 8 cycles   912, 8 cycles   912, 8 cycles
 RTL points on random cycles     51 of 37,152    51 of 37,152    83 of 37,152
-Run time                        38 min 14 s     --              about 47 min
+Run time                        38 min 14 s     --              about 48 min
 ==============================  ==============  ==============  ==============
 
 The reset port is timed by its bound alone, 769 ps in ``func`` (the
