@@ -339,7 +339,7 @@ detailed_placement
 # every narrow end of the block (2,250 of them, 1,453 buffers).
 estimate_parasitics -placement
 raise_ram_hold_uncertainty
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 restore_ram_hold_uncertainty
 detailed_placement
 check_placement -verbose

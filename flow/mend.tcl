@@ -119,7 +119,15 @@ proc mend_round {round} {
     set pin [lindex $entry 0]
     set net [mend_pin_net $pin]
     dict set nets [get_full_name $net] $net
-    dict lappend loads [get_full_name $net] $pin
+    # A driver's own output over the limit stands for all of its loads.
+    set object [get_pins -quiet $pin]
+    if {$object ne "" && [get_property $object direction] eq "output"} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        dict lappend loads [get_full_name $net] [get_full_name $load]
+      }
+    } else {
+      dict lappend loads [get_full_name $net] $pin
+    }
   }
   dict for {net_name net} $nets {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -140,9 +148,11 @@ proc mend_round {round} {
       }
     }
     # A driver that is already the strongest of its kind drives a wire too
-    # long for it: a buffer among the late loads takes them over.
+    # long for it: a buffer halfway between it and the late loads takes
+    # them over. A buffer among the loads left the long wire on its own
+    # input (116.5 ps there after two rounds, run r21).
     if {$stronger eq "" && [llength $driver] == 1} {
-      set pins [dict get $loads $net_name]
+      set pins [lsort -unique [dict get $loads $net_name]]
       set sum_x 0.0
       set sum_y 0.0
       foreach pin $pins {
@@ -150,8 +160,10 @@ proc mend_round {round} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+      set location [list [expr {($sum_x / [llength $pins] + $driver_x) / 2 / $dbu}] \
+        [expr {($sum_y / [llength $pins] + $driver_y) / 2 / $dbu}]]
       insert_buffer -buffer_cell $::mend_buffer -load_pins [get_pins $pins] -location $location \
         -buffer_name mend_buffer -net_name mend_net
       puts "route: mend $round, buffer before [llength $pins] loads of $net_name"

@@ -57,7 +57,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_setup
 raise_ram_hold_uncertainty
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 restore_ram_hold_uncertainty
 
 detailed_placement

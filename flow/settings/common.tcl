@@ -182,6 +182,39 @@ proc repair_setup {} {
   }
 }
 
+# Hold repair pads ends with the buffers that the dont_use list leaves. A
+# grade may free delay cells for it alone (hold_buffer_cells, cell names):
+# they are freed for the repair and barred again after it, so that no other
+# step chooses them, and transition repair follows. A grade may also have
+# the inputs' hold repaired against a minimum delay below the constraints'
+# 0 (input_hold_margin, ps), for the repair alone. A0 sets neither, and its
+# repair runs as it stands.
+proc set_input_hold {delay} {
+  if {[info commands at_mean_arrival] eq ""} {
+    error "the constraints define no at_mean_arrival for the ports' budgets"
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min $delay [all_inputs -no_clocks]
+}
+
+proc repair_hold {margin} {
+  if {[info exists ::hold_buffer_cells]} {
+    unset_dont_use $::hold_buffer_cells
+  }
+  if {[info exists ::input_hold_margin]} {
+    set_input_hold [expr {-$::input_hold_margin}]
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::input_hold_margin]} {
+    set_input_hold 0
+  }
+  if {[info exists ::hold_buffer_cells]} {
+    set_dont_use $::hold_buffer_cells
+    # A delay cell is a weak driver: where hold repair left one on a long
+    # wire, transition repair sizes it up.
+    repair_design -slew_margin $::slew_margin
+  }
+}
+
 proc check_endpoints {stage} {
   tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
   if {[regexp -nocase {warning} $setup_log]} {

@@ -4,6 +4,7 @@
 
 # The floorplan check grows the placed cell area by the share that the
 # grade's own layout measured from detailed placement to routing: 9,690.0
-# to 9,987.3 um2 of cells with taps (make check_metrics, run r18), 3.07%,
-# where A0 measured 2.34%. The grade's tree and hold buffers are larger.
-set routing_growth        0.0307
+# to 9,924.7 um2 of cells with taps (make check_metrics, run r21), 2.42%,
+# where A0 measured 2.34%. Before hold repair took delay cells, the grade
+# measured 3.07% (run r18).
+set routing_growth        0.0242

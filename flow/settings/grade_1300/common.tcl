@@ -14,3 +14,16 @@ set sizing_max_transition 150
 # a picosecond here; the 3,093 hold buffers of that run, 1,000 more than
 # A0's, took the routed layout over the utilization band.
 set hold_margin           3
+
+# Hold repair pads with the kit's delay cells, which the dont_use list bars
+# from every other step: HB1xp67 takes 0.058 um2 against BUFx2's 0.073 and
+# gives more delay. With BUFx2 chains, 3,049 hold buffers took the routed
+# layout over the utilization band (run r18).
+set hold_buffer_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# On a port's path the flow's timer read hold up to 5.5 ps better than
+# sign-off: scan_in[7] to its first scan flop met by 1.8 ps there and
+# missed by 3.6 ps at FF in sign-off (run r21), where paths between
+# registers agreed within a picosecond. Hold repair therefore works on the
+# inputs against a minimum delay of -6 ps; the constraints keep 0.
+set input_hold_margin     6
