@@ -52,14 +52,26 @@ footprint is held to A0's: the die, and each pin's place, layer and order."""
 
 # Faults of the own checks on the grade's layouts. A layout fault writes its
 # damaged copy over the layout that the check reads, in the copy of the
-# project that it runs in. The metrics and floorplan checks fail on the
-# grade's clean layouts, whose utilization is over the band (see
-# signoff/pending), so their faults are planted in A0's configuration only.
+# project that it runs in.
 [[fault]]
 name    = "scan_chain_cut"
 build   = "make GRADE=1300 fault_layout FAULT=scan_cut FAULT_INPUT=build/flow_1300/placed.def FAULT_OUTPUT=build/flow_1300/placed.def"
 command = "make GRADE=1300 check_scan CHECK_LAYOUT=build/flow_1300/placed.def"
 says    = "scan_shift FAIL: 1 of 8 chains broken"
+needs   = ["build/flow_1300/placed.def"]
+
+[[fault]]
+name    = "slvt_swap"
+build   = "make GRADE=1300 fault_layout FAULT=slvt_swap FAULT_INPUT=build/flow_1300/placed.def FAULT_OUTPUT=build/flow_1300/placed.def"
+command = "make GRADE=1300 check_metrics CHECK_LAYOUT=build/flow_1300/placed.def"
+says    = "FAIL  slvt_share"
+needs   = ["build/flow_1300/placed.def"]
+
+[[fault]]
+name    = "ingress_pin_moved"
+build   = "make GRADE=1300 fault_layout FAULT=pin_moved FAULT_INPUT=build/flow_1300/placed.def FAULT_OUTPUT=build/flow_1300/placed.def"
+command = "make GRADE=1300 check_floorplan CHECK_LAYOUT=build/flow_1300/placed.def"
+says    = "FAIL  pin_sides"
 needs   = ["build/flow_1300/placed.def"]
 
 # The fast corner alone, which the clean layout passes
