@@ -16,19 +16,19 @@ dcmp,timed_endpoints,50422
 dcmp,wire_length_um,931706
 dcmp_1300,bench_beats_per_kcycle,912
 dcmp_1300,bench_first_beat_cycles,8
-dcmp_1300,cell_area_um2,9819.69
+dcmp_1300,cell_area_um2,9751.95
 dcmp_1300,core_area_um2,37498.4
 dcmp_1300,die_area_um2,39235.8
 dcmp_1300,excepted_endpoints,8
 dcmp_1300,exceptions,4
-dcmp_1300,hold_slack_ns,0.005474
+dcmp_1300,hold_slack_ns,0.004926
 dcmp_1300,max_delays_ns,10.769
 dcmp_1300,period_ns,0.769
-dcmp_1300,power_mw,92.562
-dcmp_1300,setup_slack_ns,0.025036
+dcmp_1300,power_mw,92.3236
+dcmp_1300,setup_slack_ns,0.019459
 dcmp_1300,synth_cells,48956
 dcmp_1300,timed_endpoints,50422
-dcmp_1300,wire_length_um,943655
+dcmp_1300,wire_length_um,941169
 dcmp_b0,bench_beats_per_kcycle,912
 dcmp_b0,bench_first_beat_cycles,8
 dcmp_b0,cell_area_um2,9683.74
