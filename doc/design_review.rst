@@ -202,48 +202,54 @@ operation, limits and mode changes, and the budgets. Its five findings,
 all fixed in the plan, are listed in the table below. Their IDs belong to
 this review.
 
-+-----+----------+----------------------------------+--------------------------------+------------------------+
-| ID  | Severity | Failing case                     | Fix                            | Covered by             |
-+=====+==========+==================================+================================+========================+
-| T1  | High     | The floorplan sizes the core     | The grade's core and die are   | ``[frozen]`` table of  |
-|     |          | from the netlist's area and      | figures equal to release       | ``signoff/             |
-|     |          | rounds the width to the site     | 1.1's. Its pins, pin order and | dcmp_1300.toml`` in    |
-|     |          | grid: about 4 um2 more           | outline are held to A0's       | the grade's whole      |
-|     |          | synthesized area moves the east  | routed DEF by a ``[frozen]``   | sign-off (r19) and     |
-|     |          | edge and the pins with it, and   | table, and its LEF abstract is | release run (r20);     |
-|     |          | about 18 um2 more gives a die    | compared. VT is spent before   | LEF, die and pins      |
-|     |          | over the goal. With the die      | area, and the growth from      | compared by ``make     |
-|     |          | pinned, 56.5% leaves about       | placement to routing is        | views`` (r20);         |
-|     |          | 135 um2 beyond A0's 9,816 um2.   | measured on the grade.         | utilization checks on  |
-|     |          |                                  |                                | the grade (r18, r20)   |
-+-----+----------+----------------------------------+--------------------------------+------------------------+
-| T2  | High     | Six engines at 1.3 GHz and 0.900 | The grade's workload bar is    | ``goals`` check of the |
-|     |          | beats per cycle carry 898.6      | 902 beats per 1,000 cycles.    | grade's whole sign-off |
-|     |          | Gb/s, short of 900 Gb/s.         |                                | (r19, r20)             |
-+-----+----------+----------------------------------+--------------------------------+------------------------+
-| T3  | High     | The bench and the power check    | The grade has its own design   | ``bench``, ``power``   |
-|     |          | take their period from the       | file, ``design_1300.json``,    | and ``ir`` checks of   |
-|     |          | design file (0.833 ns). A shared | with a 0.769 ns clock.         | the grade's whole      |
-|     |          | file fails the grade's power     |                                | sign-off (r19, r20)    |
-|     |          | check and leaves its IR drop     |                                |                        |
-|     |          | unjudged; changing it breaks A0  |                                |                        |
-|     |          | and B0.                          |                                |                        |
-+-----+----------+----------------------------------+--------------------------------+------------------------+
-| T4  | High     | A0's constraints set 833 ps,     | The grade's own files set the  | Rebuilds of A0 and B0  |
-|     |          | its uncertainties and limits in  | period before the shared files | after the flow changes |
-|     |          | shared files, and bound the      | and the hold uncertainty and   | (r19) and in the       |
-|     |          | reset port to one period. New    | data limit after them; A0's    | release run (r20),     |
-|     |          | files matched by A0's wildcards  | file lists leave them out.     | equal to release 1.1   |
-|     |          | would restamp A0, B0 and views.  |                                | byte for byte; reset   |
-|     |          |                                  |                                | path timed at 769 ps   |
-|     |          |                                  |                                | (r19)                  |
-+-----+----------+----------------------------------+--------------------------------+------------------------+
-| T5  | Medium   | The input margin was taken from  | The port budget starts from    | Port-path slack of the |
-|     |          | A0 (+105.8 ps at 833 ps). B0's   | B0's figures, with a target at | grade, setup at SS and |
-|     |          | hold margin cost the inputs 21.4 | the first placed run and hold  | hold at FF, placed     |
-|     |          | ps (+84.4 ps in r14), so about   | padding kept off the valid     | (r17) and routed (r19) |
-|     |          | +20 ps remains at 769 ps.        | tree where hold allows.        |                        |
-+-----+----------+----------------------------------+--------------------------------+------------------------+
++-----+----------+----------------------------------+--------------------------------+------------------------------+
+| ID  | Severity | Failing case                     | Fix                            | Covered by                   |
++=====+==========+==================================+================================+==============================+
+| T1  | High     | The floorplan sizes the core     | The grade's core and die are   | ``[frozen]`` table of        |
+|     |          | from the netlist's area and      | figures equal to release       | ``signoff/dcmp_1300.toml``   |
+|     |          | rounds the width to the site     | 1.1's. Its pins, pin order and | in the grade's whole         |
+|     |          | grid: about 4 um2 more           | outline are held to A0's       | sign-offs (r19, r21) and     |
+|     |          | synthesized area moves the east  | routed DEF by a ``[frozen]``   | release run (r22); LEF, die  |
+|     |          | edge and the pins with it, and   | table, and its LEF abstract is | and pins compared by ``make  |
+|     |          | about 18 um2 more gives a die    | compared. VT is spent before   | views`` (r20, r22);          |
+|     |          | over the goal. With the die      | area, and the growth from      | utilization checks on the    |
+|     |          | pinned, 56.5% leaves about 135   | placement to routing is        | grade (r18, r21, r22)        |
+|     |          | um2 beyond A0's 9,816 um2.       | measured on the grade.         |                              |
++-----+----------+----------------------------------+--------------------------------+------------------------------+
+| T2  | High     | Six engines at 1.3 GHz and 0.900 | The grade's workload bar is    | ``goals`` check of the       |
+|     |          | beats per cycle carry 898.6      | 902 beats per 1,000 cycles.    | grade's whole sign-offs      |
+|     |          | Gb/s, short of 900 Gb/s.         |                                | (r19, r21) and release run   |
+|     |          |                                  |                                | (r22)                        |
++-----+----------+----------------------------------+--------------------------------+------------------------------+
+| T3  | High     | The bench and the power check    | The grade has its own design   | ``bench``, ``power`` and     |
+|     |          | take their period from the       | file, ``design_1300.json``,    | ``ir`` checks of the grade's |
+|     |          | design file (0.833 ns). A shared | with a 0.769 ns clock.         | whole sign-offs (r19, r21)   |
+|     |          | file fails the grade's power     |                                | and release run (r22)        |
+|     |          | check and leaves its IR drop     |                                |                              |
+|     |          | unjudged; changing it breaks A0  |                                |                              |
+|     |          | and B0.                          |                                |                              |
++-----+----------+----------------------------------+--------------------------------+------------------------------+
+| T4  | High     | A0's constraints set 833 ps, its | The grade's own files set the  | Rebuilds of A0 and B0 after  |
+|     |          | uncertainties and limits in      | period before the shared files | the flow changes (r19, r21)  |
+|     |          | shared files, and bound the      | and the hold uncertainty and   | and in the release runs      |
+|     |          | reset port to one period. New    | data limit after them; A0's    | (r20, r22), equal to release |
+|     |          | files matched by A0's wildcards  | file lists leave them out.     | 1.1 byte for byte; reset     |
+|     |          | would restamp A0, B0 and views.  |                                | path timed at 769 ps (r19,   |
+|     |          |                                  |                                | r21)                         |
++-----+----------+----------------------------------+--------------------------------+------------------------------+
+| T5  | Medium   | The input margin was taken from  | The port budget starts from    | Port-path slack of the       |
+|     |          | A0 (+105.8 ps at 833 ps). B0's   | B0's figures, with a target at | grade, setup at SS and hold  |
+|     |          | hold margin cost the inputs 21.4 | the first placed run and hold  | at FF, placed (r17) and      |
+|     |          | ps (+84.4 ps in r14), so about   | padding kept off the valid     | routed (r19, r21)            |
+|     |          | +20 ps remains at 769 ps.        | tree where hold allows.        |                              |
++-----+----------+----------------------------------+--------------------------------+------------------------------+
+
+In the grade's layout of run r21, T1 to T4 hold as the table says. T5 is
+met in part: the outputs have +75.7 ps at SS against their +24 ps target,
+but the inputs have +19.5 ps against +20 ps, since the worst input path,
+``s_axis_tvalid`` into the skid register ``skid_q[50]``, carries three
+hold cells ahead of its D pin at FF. Hold padding is therefore not kept
+off every branch of the valid tree.
 
 5. Status
 =========

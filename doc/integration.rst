@@ -137,7 +137,7 @@ place, is ``eco/b0_changes.txt``, written by the ECO stage.
 5. The 1.3 GHz grade
 ====================
 
-Release 1.2 adds the grade ``dcmp_1300`` of run r19, at 769 ps. Its die,
+Release 1.2 adds the grade ``dcmp_1300`` of run r21, at 769 ps. Its die,
 pins, pin order and LEF abstract equal A0's (``[frozen]`` in its sign-off
 and the comparison of ``make views``), so a top can take it in place of
 A0 or B0 without a floorplan change. ``make views`` writes its views into
@@ -145,28 +145,32 @@ A0 or B0 without a floorplan change. ``make views`` writes its views into
 from ``func_1300.sdc`` one corner a session, and the SDC of each mode from
 ``func_1300.sdc`` and ``shift_1300.sdc``.
 
-Its models carry the clock tree as A0's do. The tree is deeper than A0's,
-and its latency at SS after the tree was 309 to 333 ps against A0's 247 to
-276 ps (run r18). The mean arrival at the registers that face
-the ports was 359.3 ps at SS in run r19, with a port skew of 11.9 ps
-against 38.45 ps allowed. The port budgets stay at 300 ps for inputs and
-420 ps for outputs, taken against that mean arrival. The worst slack of
-the port paths, timed with ``func_1300.sdc`` and the parasitics of run
-r19, is given in the table below, with the targets that B0's figures left
-at 769 ps (specification, section 13.2).
+Its models carry the clock tree as A0's do. The tree has 704 buffers to
+A0's 570 and is deeper: the registers' clock pins are reached 372 to 400 ps
+after the clock port at SS and 220 to 241 ps at FF (OpenSTA with
+``func_1300.sdc`` and the parasitics of run r21). The mean arrival at the
+registers that face the ports was 355.9 ps at SS in run r21, with a port
+skew of 14.0 ps against 38.45 ps allowed. The port budgets stay at 300 ps
+for inputs and 420 ps for outputs, taken against that mean arrival. The
+worst slack of the port paths is given in the table below, with the
+targets that B0's figures left at 769 ps (specification, section 13.2).
 
 =================  ==================  ==================  ================
 Ports              Setup at SS         Hold at FF          Setup target
 =================  ==================  ==================  ================
-Inputs             +25.0 ps            +14.3 ps            +20 ps
-Outputs            +80.8 ps            +39.0 ps            +24 ps
+Inputs             +19.5 ps            +10.5 ps            +20 ps
+Outputs            +75.7 ps            +39.2 ps            +24 ps
 =================  ==================  ==================  ================
 
-The worst input path runs from ``s_axis_tvalid`` into the ingress skid
-registers, and some of these carry hold buffers at FF. Hold inside the
-grade has 5.5 ps of slack at FF with 10 ps of uncertainty. The static drop
-was 1.20% on ``VDD`` and 1.26% on ``VSS``, and the power on the sign-off
-workload 92.6 mW at TT at 769 ps, 61.3 mW of it in the SRAM estimate.
+The setup figures and the outputs' hold are sign-off's of run r21. The
+inputs' hold is OpenSTA's on the same parasitics, which read the other
+three within 2 ps of sign-off. The worst input path runs from
+``s_axis_tvalid`` into the ingress skid register ``skid_q[50]``, whose D
+pin carries three hold cells at FF, and misses the target by 0.5 ps; it
+is also the grade's worst setup path. Hold inside the grade has 4.9 ps of
+slack at FF with 10 ps of uncertainty. The static drop was 1.27% on
+``VDD`` and 1.26% on ``VSS``, and the power on the sign-off workload
+92.3 mW at TT at 769 ps, 61.3 mW of it in the SRAM estimate.
 
 6. Limits of the figures
 ========================

@@ -1080,7 +1080,7 @@ measured from placement to routing (``flow/settings/grade_1300/checks.tcl``).
 ------------------
 
 The grade's flow differs from A0's in these settings, each found at
-placement or on the routed layout (runs r17 and r18):
+placement or on the routed layout (runs r17, r18 and r21):
 
 * The flow's constraints give ``scan_en`` the whole period for setup.
   Sign-off holds it constant in both modes, and at 769 ps its budget of
@@ -1091,6 +1091,15 @@ placement or on the routed layout (runs r17 and r18):
   works to 110 ps with a margin of 20%. Under 110 ps in every step the
   placed cell area was about 400 um2 higher, 4% over A0's.
 * Hold repair works to the 10 ps uncertainty with a margin of 3 ps.
+* Hold repair pads with the kit's delay cells (HB1xp67 to HB4xp67), which
+  the flow bars from every other step, and transition repair follows it.
+  With buffers alone, 3,049 hold buffers took the routed layout to 56.60%,
+  over the band (run r18); with the delay cells 2,460 took it to 56.42%
+  (run r21).
+* Hold repair takes the inputs' minimum delay as -6 ps, where the
+  constraints give 0, since the flow's timer read a scan input's hold
+  5.4 ps better than sign-off (run r21). Sign-off keeps 0.
 * After the detailed route, mending rounds hold every data pin to 1 ps
   under 110 ps by OpenROAD's extraction, with a stronger driver or a
-  buffer among the late loads (``flow/mend.tcl``).
+  buffer halfway between the driver and the late loads
+  (``flow/mend.tcl``).
