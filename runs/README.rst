@@ -11,9 +11,9 @@ Each run that decided something has a record in this folder. The table below
 lists every run, newest last. Times are in ps, areas in um2, and a dash marks
 a figure that the stage reached does not give.
 
-===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
+===  ==================  ==========  =======  =========  ========  ===  ======  ============================
 Run  Stage reached       WNS (SS)    TNS      Hold       Overflow  DRC  Area    Record
-===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
+===  ==================  ==========  =======  =========  ========  ===  ======  ============================
 r01  Synthesis           +11 (est.)  --       --         --        --   7,545   ``r01_first_synthesis.rst``
 r02  Detailed placement  -174.7      -1185.3  +7.1       --        --   9,906   ``r02_first_placement.rst``
 r03  Detailed placement  0 (+53.0)   0        +13.0      --        --   9,208   ``r03_bypass_in_strip.rst``
@@ -34,11 +34,14 @@ r17  Grade, placed       +48.8       0        --         --        --   9,690   
 r18  Grade, routed       +16.7       0        +5.5 (FF)  0         0    9,987   ``r18_grade_routed.rst``
 r19  Grade, sign-off     +25.0       0        +5.5 (FF)  0         0    9,820   ``r19_grade_signoff.rst``
 r20  Release, all three  +25.0       0        +1.3 (FF)  0         0    9,820   ``r20_release.rst``
-===  ==================  ==========  =======  =========  ========  ===  ======  ===========================
+r21  Grade, sign-off     +19.5       0        +4.9 (FF)  0         0    9,752   ``r21_grade_hold_cells.rst``
+r22  Release, all three  +19.5       0        +1.3 (FF)  0         0    9,752   ``r22_release.rst``
+===  ==================  ==========  =======  =========  ========  ===  ======  ============================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
 with ``signoff run signoff/dcmp.toml --record`` in run r13, its
 ``dcmp_b0`` rows with ``signoff run signoff/dcmp_b0.toml --record`` in run
 r14 and its ``dcmp_1300`` rows with ``signoff run signoff/dcmp_1300.toml
---record`` in run r19. Its record check holds every later whole run to those figures within 2%. It is written anew
-only by running that command again; it is not edited by hand.
+--record`` in run r21 (first in run r19). Its record check holds every
+later whole run to those figures within 2%. It is written anew only by
+running that command again; it is not edited by hand.
