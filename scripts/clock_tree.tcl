@@ -5,6 +5,8 @@
 set layout $env(METRICS_LAYOUT)
 set env(PNR_DIR) [file dirname [file normalize $layout]]
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/spare_list.tcl
+set_thread_count 4
 
 read_libraries
 if {[file extension $layout] eq ".odb"} {
@@ -15,10 +17,27 @@ if {[file extension $layout] eq ".odb"} {
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# An unused spare flop takes no clock from the tree, so it is left out of
+# the sinks. A used one is a sink like any other.
+set spares [spare_census $block]
+if {[dict get $spares failed]} {
+  exit 1
+}
+set unused_spares [dict get $spares unused]
+
+# ---------------------------------------------------------------------------
 # Tree present
 # ---------------------------------------------------------------------------
 
-set sinks [get_pins -of_objects [all_registers] -filter "is_clock==1"]
+set sinks {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {![dict exists $unused_spares [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend sinks $pin
+  }
+}
 if {[llength $sinks] == 0} {
   error "clock_tree: no register clock pins in $layout"
 }
@@ -61,12 +80,14 @@ estimate_parasitics -placement
 
 # Insertion delay is the late rising arrival at each clock pin. The SRAM
 # clocks are fed early on purpose, so they are listed apart from the flops.
+# A pin that no clock reaches reads -INF, which Tcl takes for a number, so
+# the pin's clocks are asked for as well.
 set flop_arrivals {}
 set ram_arrivals {}
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    puts "FAIL  insertion            no arrival at [get_full_name $pin]"
+  if {![string is double -strict $arrival] || [llength [get_property $pin clocks]] == 0} {
+    puts "FAIL  insertion            no clock arrival at [get_full_name $pin]"
     exit 1
   }
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {

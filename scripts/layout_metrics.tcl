@@ -5,6 +5,8 @@
 set layout $env(METRICS_LAYOUT)
 set env(PNR_DIR) [file dirname [file normalize $layout]]
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/spare_list.tcl
+set_thread_count 4
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -37,6 +39,16 @@ proc area_um2 {box} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+set spares [spare_census $block]
+set unused_spares [dict get $spares unused]
+if {[dict get $spares failed]} {
+  incr failed
+}
+
+# ---------------------------------------------------------------------------
 # Cell census
 # ---------------------------------------------------------------------------
 
@@ -48,7 +60,10 @@ proc area_um2 {box} {
 # adds for hold hold<N> (hold1, hold2 and so on), and an instance is counted
 # when its name matches hold_patterns and its master has one input and one
 # output. Buffers that an ECO inserts by hand must be named the same way.
+# A spare keeps its own name when it is used, so a used spare delay cell
+# is found by its master instead.
 set hold_patterns {hold*}
+set hold_spare_masters {HB*}
 
 set macro_area  0.0
 set cell_area   0.0
@@ -56,6 +71,7 @@ set logic_cells 0
 set slvt_cells  0
 set hold_cells  0
 set hold_area   0.0
+set unused_area 0.0
 set logic_insts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -76,12 +92,26 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend logic_insts $inst
+
+  # Unused spares hold sites but no logic
+  if {[dict exists $unused_spares [$inst getName]]} {
+    set unused_area [expr {$unused_area + $area}]
+    continue
+  }
+
   incr logic_cells
   if {[regexp {_ASAP7_75t_SL$} [$master getName]]} {
     incr slvt_cells
   }
-  foreach pattern $hold_patterns {
-    if {[string match $pattern [$inst getName]] && [is_repeater $inst]} {
+  set patterns $hold_patterns
+  if {[lsearch -exact [dict get $spares used] [$inst getName]] >= 0} {
+    set patterns $hold_spare_masters
+    set name [$master getName]
+  } else {
+    set name [$inst getName]
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern $name] && [is_repeater $inst]} {
       incr hold_cells
       set hold_area [expr {$hold_area + $area}]
       break
@@ -119,6 +149,10 @@ if {$routed} {
   set judged [expr {($cell_area * (1.0 + $routing_growth) + $macro_area) / $core_area}]
   set stage  [format "placed, %.2f%% expected routed" [expr {100 * $judged}]]
 }
+if {[info exists env(SPARE_LIST)] && $env(SPARE_LIST) ne ""} {
+  puts [format "INFO  %-20s %d cells of %.1f um2, counted in the utilization" spare_area \
+    [expr {[dict size $unused_spares] + [llength [dict get $spares used]]}] [dict get $spares area]]
+}
 result utilization [expr {$judged >= $low && $judged <= $high}] \
   [format "%.2f%% %s (cells with taps %.1f um2, macros %.1f um2, core %.1f um2), target %.1f%% to %.1f%%" \
     [expr {100 * $utilization}] $stage $cell_area $macro_area $core_area \
@@ -139,7 +173,7 @@ result slvt_share [expr {$slvt_share <= $slvt_limit}] \
 # ---------------------------------------------------------------------------
 
 set hold_limit 0.08
-set hold_share [expr {$hold_area / $cell_area}]
+set hold_share [expr {$hold_area / ($cell_area - $unused_area)}]
 result hold_buffers [expr {$hold_share <= $hold_limit}] \
   [format "%.2f%% of cell area (%d buffers, %.1f um2), limit %.0f%%" \
     [expr {100 * $hold_share}] $hold_cells $hold_area [expr {100 * $hold_limit}]]
