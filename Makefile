@@ -181,6 +181,191 @@ check_b0:
 .PHONY: b0 check_b0
 
 # ---------------------------------------------------------------------------
+# C0 revision: B0 with spare cells
+# ---------------------------------------------------------------------------
+
+# The spares take filler sites of B0's routed layout, and only their tie
+# nets are routed, in a session where every other wire is held. A cell
+# whose pins the held wires shut in, or whose own M2 they touch, is placed
+# again without that site, until the tie nets route clean.
+C0_DIR          := $(BUILD)/c0
+C0_ATTEMPTS     := 8
+export C0_DIR_ABS := $(abspath $(C0_DIR))
+c0_inputs       := $(PNR_DIR)/eco.odb flow/spares.tcl flow/settings/spares.tcl flow/held_route.tcl \
+                   flow/splice_def.py flow/revision_views.tcl flow/settings/common.tcl flow/settings/route.tcl \
+                   flow/settings/finish.tcl
+
+$(C0_DIR):
+	mkdir -p $@
+
+$(C0_DIR)/c0.stamp: $(c0_inputs) FORCE | $(C0_DIR)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(C0_DIR)/c0.def: $(C0_DIR)/c0.stamp
+	@echo "layout: c0 spares"
+	@test -n "$(PNR_BATCH)" || { echo "layout: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
+	@rm -f $(C0_DIR)/blocked_sites.txt $(C0_DIR)/held_route.log
+	@touch $(C0_DIR)/blocked_sites.txt
+	@for attempt in $$(seq $(C0_ATTEMPTS)); do \
+	  blocked=$$(wc -l < $(C0_DIR)/blocked_sites.txt); \
+	  C0_DIR=$(C0_DIR_ABS) C0_BLOCKED=$(C0_DIR_ABS)/blocked_sites.txt $(PNR_BATCH) flow/spares.tcl \
+	    > $(C0_DIR)/spares.log 2>&1 || { tail -n 20 $(C0_DIR)/spares.log; exit 1; }; \
+	  if HELD_DEF=$(C0_DIR_ABS)/c0_placed.def HELD_NETS=$(C0_DIR_ABS)/c0_tie_nets.txt \
+	    HELD_OUTPUT=$(C0_DIR_ABS)/c0_ties.def HELD_DIR=$(C0_DIR_ABS)/held HELD_BLOCKED=$(C0_DIR_ABS)/blocked_sites.txt \
+	    $(PNR_BATCH) flow/held_route.tcl > $(C0_DIR)/held_route.log 2>&1; then \
+	    echo "layout: c0 tie nets routed at attempt $$attempt"; break; \
+	  fi; \
+	  [ $$(wc -l < $(C0_DIR)/blocked_sites.txt) -gt $$blocked ] || { tail -n 20 $(C0_DIR)/held_route.log; exit 1; }; \
+	  grep -h '^held_route: ' $(C0_DIR)/held_route.log | tail -n 1; \
+	  [ $$attempt -lt $(C0_ATTEMPTS) ] || { echo "layout: c0 tie nets unrouted after $(C0_ATTEMPTS) attempts" >&2; exit 1; }; \
+	done
+	@grep '^spares: [0-9]' $(C0_DIR)/spares.log
+	@python3 flow/splice_def.py $(C0_DIR)/c0_placed.def $(C0_DIR)/c0_ties.def $(C0_DIR)/c0_tie_nets.txt $@.tmp
+	@mv -f $@.tmp $@
+
+$(C0_DIR)/c0_spares.txt $(C0_DIR)/c0_tie_nets.txt: $(C0_DIR)/c0.def
+	@test -f $@
+
+$(C0_DIR)/c0.v $(C0_DIR)/c0.odb: $(C0_DIR)/c0.def
+	@REVISION_DEF=$(abspath $<) $(PNR_BATCH) flow/revision_views.tcl > $(C0_DIR)/views.log 2>&1 \
+	  || { tail -n 20 $(C0_DIR)/views.log; exit 1; }
+	@test -f $@
+
+$(C0_DIR)/c0.gds: $(C0_DIR)/c0.def flow/gds.py
+	@echo "layout: c0 gds"
+	@$(PYTHON_EXE) flow/gds.py --allow-empty '$(GDS_ALLOW_EMPTY)' $< $@.tmp \
+	  > $(C0_DIR)/gds.log 2>&1 || { tail -n 20 $(C0_DIR)/gds.log; rm -f $@.tmp; exit 1; }
+	@mv -f $@.tmp $@
+
+c0: $(C0_DIR)/c0.gds $(C0_DIR)/c0.v $(C0_DIR)/c0_spares.txt
+
+.PHONY: c0
+
+# ---------------------------------------------------------------------------
+# C1 revision sources
+# ---------------------------------------------------------------------------
+
+# C1's RTL and bench are the released ones with the patches of eco/ applied,
+# in a copy under build/c1/src. A file of the copy is rewritten only when
+# its content changes, so that synthesis and the bench follow content.
+C1_DIR      := $(BUILD)/c1
+C1_SRC      := $(C1_DIR)/src
+C1_PATCHES  := eco/c1_rtl.patch $(wildcard eco/c1_tb.patch)
+C1_RTL      := $(addprefix $(C1_SRC)/,$(wildcard rtl/*.sv))
+
+$(C1_SRC)/copy.stamp: $(wildcard rtl/*.sv tb/*.sv) $(C1_PATCHES) FORCE
+	@rm -rf $(C1_SRC).new
+	@mkdir -p $(C1_SRC).new
+	@cp -r rtl tb $(C1_SRC).new/
+	@for patch in $(C1_PATCHES); do \
+	  patch -s -p1 -d $(C1_SRC).new < $$patch || { echo "c1: $$patch does not apply" >&2; exit 1; }; \
+	done
+	@mkdir -p $(C1_SRC)
+	@cd $(C1_SRC).new && find . -type f | sort | while read -r file; do \
+	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file); cp -f $$file ../src/$$file; echo "c1: $$file"; }; \
+	done
+	@rm -rf $(C1_SRC).new
+	@sha256sum $(C1_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(C1_RTL): $(C1_SRC)/copy.stamp ;
+
+c1_src: $(C1_SRC)/copy.stamp
+
+# C1's netlist is synthesized from the patched copy by the same script and
+# constraints as A0's
+C1_SYN_DIR := $(C1_DIR)/syn
+
+ifeq ($(SYN_DIR),$(BUILD)/syn)
+$(C1_SYN_DIR)/dcmp.v: $(C1_RTL)
+	@$(MAKE) --no-print-directory $@ SYN_DIR=$(C1_SYN_DIR) RTL_FILES="$(C1_RTL)"
+endif
+
+c1_syn: $(C1_SYN_DIR)/dcmp.v
+
+.PHONY: c1_src c1_syn
+
+# ---------------------------------------------------------------------------
+# C1 mutants
+# ---------------------------------------------------------------------------
+
+# Each deliberate bug of tests/faults/c1_*.patch is applied to its own copy
+# of C1's sources, and every run of C1's bench goes against it. A run that
+# fails kills the mutant; a patch that does not apply, or a run that gives
+# no verdict, fails the target.
+C1_MUTANTS := $(sort $(wildcard tests/faults/c1_*.patch))
+
+c1_mutants: $(C1_SRC)/copy.stamp
+	@MAKE="$(MAKE)" bash tests/c1_mutants.sh $(C1_SRC) $(C1_DIR)/mutants design_c1.json $(C1_MUTANTS)
+
+.PHONY: c1_mutants
+
+# ---------------------------------------------------------------------------
+# C1 revision: metal-only change on C0
+# ---------------------------------------------------------------------------
+
+# The change takes C0's spares, and each attempt is proved equivalent to
+# C1's synthesized netlist before its changed nets are routed with every
+# other wire held. Spares near the markers of an attempt that does not
+# route clean are left out of the next.
+C1_ATTEMPTS := 6
+C1_EQ_DIR   := $(C1_DIR)/eq_patched
+c1_inputs   := $(C0_DIR)/c0.odb $(C0_DIR)/c0_spares.txt $(C1_SYN_DIR)/dcmp.v flow/c1_patch.tcl \
+               flow/settings/c1_patch.tcl flow/held_route.tcl flow/splice_def.py flow/revision_views.tcl \
+               flow/settings/common.tcl flow/settings/route.tcl flow/settings/finish.tcl
+
+$(C1_DIR)/c1.stamp: $(c1_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(C1_DIR)/c1.def: $(C1_DIR)/c1.stamp
+	@echo "layout: c1 change"
+	@test -n "$(PNR_BATCH)" || { echo "layout: tools/tools.mk sets no PNR_BATCH" >&2; exit 1; }
+	@rm -f $(C1_DIR)/excluded_spares.txt $(C1_DIR)/held_route.log
+	@touch $(C1_DIR)/excluded_spares.txt
+	@c1=$(abspath $(C1_DIR)); \
+	for attempt in $$(seq $(C1_ATTEMPTS)); do \
+	  excluded=$$(wc -l < $(C1_DIR)/excluded_spares.txt); \
+	  C0_DIR=$(C0_DIR_ABS) C1_DIR=$$c1 C1_EXCLUDED=$$c1/excluded_spares.txt $(PNR_BATCH) flow/c1_patch.tcl \
+	    > $(C1_DIR)/patch.log 2>&1 || { tail -n 20 $(C1_DIR)/patch.log; exit 1; }; \
+	  grep '^c1_patch: ' $(C1_DIR)/patch.log; \
+	  $(MAKE) --no-print-directory eqcheck RTL_FILES=$(C1_SYN_DIR)/dcmp.v EQ_NETLIST=$(C1_DIR)/c1_patched.v \
+	    EQ_STAGES=$(C1_SYN_DIR)/stages EQ_DIR=$(C1_EQ_DIR) > $(C1_DIR)/eq_patched.log 2>&1 \
+	    || { tail -n 20 $(C1_DIR)/eq_patched.log; echo "layout: the c1 patch is not proved equivalent" >&2; exit 1; }; \
+	  echo "layout: c1 patch of attempt $$attempt proved equivalent to C1's synthesized netlist"; \
+	  if HELD_DEF=$$c1/c1_patched.def HELD_NETS=$$c1/c1_changed_nets.txt HELD_OUTPUT=$$c1/c1_routed_nets.def \
+	    HELD_DIR=$$c1/held HELD_BLOCKED=$$c1/excluded_spares.txt \
+	    $(PNR_BATCH) flow/held_route.tcl > $(C1_DIR)/held_route.log 2>&1; then \
+	    echo "layout: c1 changed nets routed at attempt $$attempt"; break; \
+	  fi; \
+	  grep -h '^held_route: ' $(C1_DIR)/held_route.log | tail -n 1; \
+	  [ $$(wc -l < $(C1_DIR)/excluded_spares.txt) -gt $$excluded ] || { tail -n 20 $(C1_DIR)/held_route.log; exit 1; }; \
+	  [ $$attempt -lt $(C1_ATTEMPTS) ] || { echo "layout: c1 nets unrouted after $(C1_ATTEMPTS) attempts" >&2; exit 1; }; \
+	done
+	@python3 flow/splice_def.py $(C1_DIR)/c1_patched.def $(C1_DIR)/c1_routed_nets.def $(C1_DIR)/c1_changed_nets.txt $@.tmp
+	@mv -f $@.tmp $@
+
+$(C1_DIR)/c1_changes.txt: $(C1_DIR)/c1.def
+	@test -f $@
+
+$(C1_DIR)/c1.v $(C1_DIR)/c1.odb: $(C1_DIR)/c1.def
+	@REVISION_DEF=$(abspath $<) $(PNR_BATCH) flow/revision_views.tcl > $(C1_DIR)/views.log 2>&1 \
+	  || { tail -n 20 $(C1_DIR)/views.log; exit 1; }
+	@test -f $@
+
+$(C1_DIR)/c1.gds: $(C1_DIR)/c1.def flow/gds.py
+	@echo "layout: c1 gds"
+	@$(PYTHON_EXE) flow/gds.py --allow-empty '$(GDS_ALLOW_EMPTY)' $< $@.tmp \
+	  > $(C1_DIR)/gds.log 2>&1 || { tail -n 20 $(C1_DIR)/gds.log; rm -f $@.tmp; exit 1; }
+	@mv -f $@.tmp $@
+
+c1: $(C1_DIR)/c1.gds $(C1_DIR)/c1.v $(C1_DIR)/c1_changes.txt
+
+.PHONY: c1
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
@@ -242,27 +427,37 @@ $(foreach grade,$(GRADES),$(eval view_$(grade)_db     := $(BUILD)/flow_$(grade)/
 $(foreach grade,$(GRADES),$(eval view_$(grade)_layout := $(addprefix $(BUILD)/flow_$(grade)/,final.gds final.def final.v)))
 $(foreach grade,$(GRADES),$(eval view_$(grade)_suffix := _$(grade)))
 
-$(foreach revision,a0 b0 $(GRADES),$(eval $(call view_rules,$(revision))))
+# C0 and C1 take B0's constraints, whose limits they share
+view_c0_db     := $(C0_DIR)/c0.odb
+view_c0_layout := $(C0_DIR)/c0.gds $(C0_DIR)/c0.def $(C0_DIR)/c0.v
+view_c0_suffix := _b0
+view_c1_db     := $(C1_DIR)/c1.odb
+view_c1_layout := $(C1_DIR)/c1.gds $(C1_DIR)/c1.def $(C1_DIR)/c1.v
+view_c1_suffix := _b0
 
-# Pins and outline are frozen for B0 and held to A0's for every grade, so
-# their abstracts and DEF pins must equal A0's.
-views: $(foreach revision,a0 b0 $(GRADES),$(VIEW_DIR)/$(revision)/views.done)
-	@for revision in b0 $(GRADES); do \
+VIEW_REVISIONS := a0 b0 $(GRADES) c0 c1
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
+
+# Pins and outline are frozen for B0, C0 and C1 and held to A0's for every
+# grade, so their abstracts and DEF pins must equal A0's.
+views: $(foreach revision,$(VIEW_REVISIONS),$(VIEW_DIR)/$(revision)/views.done)
+	@for revision in $(filter-out a0,$(VIEW_REVISIONS)); do \
 	  cmp -s $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/$$revision/dcmp.lef || { \
 	    echo "views: $$revision/dcmp.lef differs from a0/dcmp.lef" >&2; \
 	    diff $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/$$revision/dcmp.lef | head -n 20; exit 1; }; \
 	  echo "views: $$revision/dcmp.lef equals a0/dcmp.lef"; \
 	done
-	@for revision in a0 b0 $(GRADES); do \
+	@for revision in $(VIEW_REVISIONS); do \
 	  sed -n -e '/^DIEAREA/p' -e '/^PINS/,/^END PINS/p' $(VIEW_DIR)/$$revision/dcmp.def > $(VIEW_DIR)/$$revision/pins.def; \
 	done
-	@for revision in b0 $(GRADES); do \
+	@for revision in $(filter-out a0,$(VIEW_REVISIONS)); do \
 	  cmp -s $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/$$revision/pins.def || { \
 	    echo "views: the die area or pins of $$revision/dcmp.def differ from a0's" >&2; \
 	    diff $(VIEW_DIR)/a0/pins.def $(VIEW_DIR)/$$revision/pins.def | head -n 20; exit 1; }; \
 	  echo "views: die area and $$(grep -c '^ *- ' $(VIEW_DIR)/$$revision/pins.def) pins of $$revision/dcmp.def equal a0's"; \
 	done
-	@ls -l $(foreach revision,a0 b0 $(GRADES),$(VIEW_DIR)/$(revision)) | grep -E ' dcmp|:$$'
+	@ls -l $(foreach revision,$(VIEW_REVISIONS),$(VIEW_DIR)/$(revision)) | grep -E ' dcmp|:$$'
 
 .PHONY: views
 
@@ -286,6 +481,15 @@ picture: $(PNR_DIR)/placed.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
+# Pictures of C0 with its spares marked and of C1 with its changed nets
+# marked, for the documents
+spare_pictures: $(C0_DIR)/c0.def $(C0_DIR)/c0_spares.txt $(C1_DIR)/c1.def flow/mark_picture.py
+	@test -n "$(PYTHON_EXE)" || { echo "spare_pictures: PYTHON_EXE is not set" >&2; exit 1; }
+	$(PYTHON_EXE) flow/mark_picture.py $(C0_DIR)/c0.def doc/images/dcmp_c0_spares.png --spares $(C0_DIR)/c0_spares.txt
+	$(PYTHON_EXE) flow/mark_picture.py $(C1_DIR)/c1.def doc/images/dcmp_c1_changes.png --nets $(C1_DIR)/c1_changed_nets.txt
+
+.PHONY: spare_pictures
+
 clean_pnr:
 	rm -rf $(PNR_DIR)
 
@@ -305,20 +509,24 @@ model:
 # is written anew on every run, so that it always follows that layout.
 CHECK_LAYOUT ?= $(PNR_DIR)/placed.def
 
+# The spare list of a layout with spare cells. The checks skip the unused
+# spares that it names and judge the used ones as logic.
+SPARE_LIST ?=
+
 $(CELL_MODELS): scripts/cell_models.tcl
 	tclsh scripts/cell_models.tcl $@
 
-$(CHECK_DIR)/scan/netlist.f: $(CHECK_LAYOUT) scripts/scan_netlist.tcl flow/settings.tcl FORCE
+$(CHECK_DIR)/scan/netlist.f: $(CHECK_LAYOUT) scripts/scan_netlist.tcl scripts/spare_list.tcl flow/settings.tcl FORCE
 	mkdir -p $(@D)
-	SCAN_LAYOUT=$(CHECK_LAYOUT) SCAN_DIR=$(@D) $(PNR_BATCH) scripts/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
-	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
-	tail -n 1 $(@D)/netlist.log
+	SCAN_LAYOUT=$(CHECK_LAYOUT) SCAN_DIR=$(@D) SPARE_LIST=$(SPARE_LIST) $(PNR_BATCH) scripts/scan_netlist.tcl \
+	  > $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
+	grep -E '^(INFO  |scan_netlist:)' $(@D)/netlist.log
 
 check_metrics: $(CHECK_LAYOUT)
-	METRICS_LAYOUT=$(CHECK_LAYOUT) $(PNR_BATCH) scripts/layout_metrics.tcl
+	METRICS_LAYOUT=$(CHECK_LAYOUT) SPARE_LIST=$(SPARE_LIST) $(PNR_BATCH) scripts/layout_metrics.tcl
 
 check_clock: $(CHECK_LAYOUT)
-	METRICS_LAYOUT=$(CHECK_LAYOUT) $(PNR_BATCH) scripts/clock_tree.tcl
+	METRICS_LAYOUT=$(CHECK_LAYOUT) SPARE_LIST=$(SPARE_LIST) $(PNR_BATCH) scripts/clock_tree.tcl
 
 # The floorplan check reads a DEF only.
 check_floorplan: $(CHECK_LAYOUT)
@@ -368,12 +576,16 @@ drc_coverage:
 # A damaged copy of a layout, for the faults of the sign-off configuration.
 # Each fault writes it over the layout that its check reads, in the copy of
 # the project that the fault runs in.
+# The faults of the spared revisions come from a script of their own, which
+# reads the spare list.
+FAULT_SCRIPT ?= tests/faults/layout_faults.tcl
+
 fault_layout:
 	@test -n "$(FAULT)" -a -n "$(FAULT_INPUT)" -a -n "$(FAULT_OUTPUT)" \
 	  || { echo "fault_layout: give FAULT, FAULT_INPUT and FAULT_OUTPUT" >&2; exit 1; }
-	@FAULT=$(FAULT) FAULT_INPUT=$(FAULT_INPUT) FAULT_OUTPUT=$(FAULT_OUTPUT) $(PNR_BATCH) tests/faults/layout_faults.tcl \
-	  > $(FAULT_OUTPUT).log 2>&1 || { tail -n 20 $(FAULT_OUTPUT).log; exit 1; }
-	@grep '^layout_faults:' $(FAULT_OUTPUT).log
+	@FAULT=$(FAULT) FAULT_INPUT=$(FAULT_INPUT) FAULT_OUTPUT=$(FAULT_OUTPUT) SPARE_LIST=$(SPARE_LIST) \
+	  $(PNR_BATCH) $(FAULT_SCRIPT) > $(FAULT_OUTPUT).log 2>&1 || { tail -n 20 $(FAULT_OUTPUT).log; exit 1; }
+	@grep -E '^(layout_faults|c0_layout_faults):' $(FAULT_OUTPUT).log
 
 .PHONY: check_metrics check_clock check_floorplan check_clock_slew drc_coverage fault_layout
 
@@ -384,10 +596,16 @@ fault_layout:
 SIGNOFF_CONFIG := signoff/dcmp.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-ci: ci_function place equiv_placed ci_early check_floorplan check_metrics check_scan check_reset
+ci: ci_function ci_c1 place equiv_placed ci_early check_floorplan check_metrics check_scan check_reset
 
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+# The bench under C1's patched copy of the RTL and bench, and the mutants of
+# its two selections
+ci_c1: c1_src
+	signoff run signoff/dcmp_c1.toml --only design,bench --out $(SIGNOFF_OUT)/ci_c1
+	$(MAKE) --no-print-directory c1_mutants
 
 equiv_placed: $(PNR_DIR)/placed.def
 	$(MAKE) equiv EQ_NETLIST=$(PNR_DIR)/placed.v EQ_DIR=$(PNR_DIR)/eq
@@ -395,7 +613,7 @@ equiv_placed: $(PNR_DIR)/placed.def
 ci_early: $(PNR_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/ci_early
 
-.PHONY: ci ci_function equiv_placed ci_early
+.PHONY: ci ci_function ci_c1 equiv_placed ci_early
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -403,16 +621,19 @@ ci_early: $(PNR_DIR)/placed.def
 
 SIGNOFF_B0_CONFIG := signoff/dcmp_b0.toml
 
-# The whole sign-off runs of A0, B0 and each grade, one after another, and
-# the project's own checks of every routed layout. Every part runs even
-# when an earlier one fails, and the target fails if any did.
+# The whole sign-off runs of A0, B0, each grade, C0 and C1, one after
+# another, and the project's own checks of every routed layout. Every part
+# runs even when an earlier one fails, and the target fails if any did.
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0.v $(ECO_DIR)/b0_changes.txt \
-  $(foreach grade,$(GRADES),grade_$(grade))
+  $(foreach grade,$(GRADES),grade_$(grade)) c0 c1 c1_src
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	signoff run $(SIGNOFF_B0_CONFIG) --out $(SIGNOFF_OUT)/b0 || status=1; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/dcmp_$$grade.toml --out $(SIGNOFF_OUT)/g$$grade || status=1; \
+	done; \
+	for revision in c0 c1; do \
+	  signoff run signoff/dcmp_$$revision.toml --out $(SIGNOFF_OUT)/$$revision || status=1; \
 	done; \
 	for revision in a0 b0; do \
 	  layout=$(PNR_DIR)/final.def; [ $$revision = b0 ] && layout=$(ECO_DIR)/b0.def; \
@@ -426,7 +647,25 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory grade_checks GRADE=$$grade || status=1; \
 	done; \
+	$(MAKE) --no-print-directory spare_checks || status=1; \
 	exit $$status
+
+# The project's own checks of C0's and C1's routed layouts, which read the
+# spare list, and the reset check of C1's patched RTL
+C1_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_c1.json'))['files']))")
+
+spare_checks: c0 c1 c1_src
+	@status=0; \
+	for revision in c0 c1; do \
+	  for check in check_metrics check_clock check_clock_slew check_scan; do \
+	    $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(BUILD)/$$revision/$$revision.def \
+	      CHECK_DIR=$(CHECK_DIR)/$$revision SPARE_LIST=$(C0_DIR)/c0_spares.txt || status=1; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory check_reset DESIGN_FILES="$(C1_DESIGN_FILES)" CHECK_DIR=$(CHECK_DIR)/c1 || status=1; \
+	exit $$status
+
+.PHONY: spare_checks
 
 # The project's own checks of a grade's placed and routed layouts. The
 # floorplan check reads the placed layout alone, as for A0, since the routed
