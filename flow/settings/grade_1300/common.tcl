@@ -26,4 +26,11 @@ set hold_buffer_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7
 # missed by 3.6 ps at FF in sign-off (run r21), where paths between
 # registers agreed within a picosecond. Hold repair therefore works on the
 # inputs against a minimum delay of -6 ps; the constraints keep 0.
+# The cause has two parts. The stages read the constraints before any
+# parasitics, so the port delays' reference register is picked from
+# wire-free arrivals at both corners, 3.6 ps later at FF than sign-off's
+# pick. The flow also times on the router's extraction, whose port nets
+# read 8 to 13% heavier and whose clock root reads 7% lighter than the
+# extraction that sign-off runs. The margin stays, so that the grade
+# rebuilds as released.
 set input_hold_margin     6
