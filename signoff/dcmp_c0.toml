@@ -60,7 +60,7 @@ built     = "build/c0/c0_spares.txt"
 [[fault]]
 name    = "c0_spare_used"
 build   = "make fault_layout FAULT_SCRIPT=tests/faults/c0_layout_faults.tcl FAULT=spare_used FAULT_INPUT=build/c0/c0.def FAULT_OUTPUT=build/c0/c0.def SPARE_LIST=eco/c0_spares.txt"
-command = "make check_clock CHECK_LAYOUT=build/c0/c0.def SPARE_LIST=eco/c0_spares.txt"
+command = "make -o build/c0/c0.def check_clock CHECK_LAYOUT=build/c0/c0.def SPARE_LIST=eco/c0_spares.txt"
 says    = "FAIL  insertion"
 needs   = ["build/c0/c0.def"]
 
@@ -68,6 +68,6 @@ needs   = ["build/c0/c0.def"]
 [[fault]]
 name    = "c0_spare_missing"
 build   = "make fault_layout FAULT_SCRIPT=tests/faults/c0_layout_faults.tcl FAULT=spare_missing FAULT_INPUT=build/c0/c0.def FAULT_OUTPUT=build/c0/c0.def SPARE_LIST=eco/c0_spares.txt"
-command = "make check_metrics CHECK_LAYOUT=build/c0/c0.def SPARE_LIST=eco/c0_spares.txt"
+command = "make -o build/c0/c0.def check_metrics CHECK_LAYOUT=build/c0/c0.def SPARE_LIST=eco/c0_spares.txt"
 says    = "FAIL  spares"
 needs   = ["build/c0/c0.def"]
