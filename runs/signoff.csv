@@ -44,3 +44,33 @@ dcmp_b0,setup_slack_ns,0.037212
 dcmp_b0,synth_cells,48727
 dcmp_b0,timed_endpoints,50422
 dcmp_b0,wire_length_um,932065
+dcmp_c0,bench_beats_per_kcycle,912
+dcmp_c0,bench_first_beat_cycles,8
+dcmp_c0,cell_area_um2,9734.05
+dcmp_c0,core_area_um2,37498.4
+dcmp_c0,die_area_um2,39235.8
+dcmp_c0,excepted_endpoints,8
+dcmp_c0,exceptions,4
+dcmp_c0,hold_slack_ns,0.001345
+dcmp_c0,max_delays_ns,10.833
+dcmp_c0,period_ns,0.833
+dcmp_c0,power_mw,88.0209
+dcmp_c0,setup_slack_ns,0.037211
+dcmp_c0,synth_cells,48727
+dcmp_c0,timed_endpoints,50422
+dcmp_c0,wire_length_um,932639
+dcmp_c1,bench_beats_per_kcycle,912
+dcmp_c1,bench_first_beat_cycles,8
+dcmp_c1,cell_area_um2,9734.05
+dcmp_c1,core_area_um2,37498.4
+dcmp_c1,die_area_um2,39235.8
+dcmp_c1,excepted_endpoints,8
+dcmp_c1,exceptions,4
+dcmp_c1,hold_slack_ns,0.001345
+dcmp_c1,max_delays_ns,10.833
+dcmp_c1,period_ns,0.833
+dcmp_c1,power_mw,88.0215
+dcmp_c1,setup_slack_ns,0.037195
+dcmp_c1,synth_cells,48666
+dcmp_c1,timed_endpoints,50422
+dcmp_c1,wire_length_um,932794
