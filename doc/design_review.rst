@@ -251,13 +251,150 @@ but the inputs have +19.5 ps against +20 ps, since the worst input path,
 hold cells ahead of its D pin at FF. Hold padding is therefore not kept
 off every branch of the valid tree.
 
-5. Status
+5. Review of release 1.3: spare cells and a metal-only change
+=============================================================
+
+The plan for C0, B0 with spare cells, and C1, a metal-only change of
+function on C0, was reviewed against the requirements and the repository
+at release 1.2, across ordinary operation, limits and mode changes, and
+the budgets. Its five findings, all fixed in the plan, are listed in the
+table below. Their IDs belong to this review.
+
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| ID  | Severity | Failing case                     | Fix                               | Covered by                     |
++=====+==========+==================================+===================================+================================+
+| U1  | High     | The plan put both revisions in   | ``rtl/``, ``tb/``,                | ``signoff lock``. Rebuild of   |
+|     |          | one source, chosen by the design | ``design.json`` and the released  | A0, B0 and the grade equal to  |
+|     |          | file. Synthesis and the          | scripts stay as they are. C1's    | release 1.2 byte for byte. The |
+|     |          | equivalence reference read every | RTL and bench changes are         | bench under ``design.json`` in |
+|     |          | file in ``rtl/``, the reset      | ``eco/c1_rtl.patch`` and          | CI and under                   |
+|     |          | check reads ``design.json``, and | ``eco/c1_tb.patch``, which make   | ``design_c1.json`` in C1's     |
+|     |          | B0's change list names cells by  | applies to a copy in              | sign-off (run r24).            |
+|     |          | their synthesis numbers, so a    | ``build/c1/src``.                 |                                |
+|     |          | revision file or an edited unit  | ``design_c1.json``, C1's          |                                |
+|     |          | in ``rtl/`` changes A0's netlist | synthesis, its equivalence        |                                |
+|     |          | and fails B0's rebuild.          | reference and its reset check     |                                |
+|     |          |                                  | read the copy.                    |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| U2  | High     | Stream 5, open on slot 2, is     | The change has two sites. The     | ``+test=close_slot`` under C1, |
+|     |          | closed. The ingress sets a       | ingress entry takes the bound     | run with ``close_load``.       |
+|     |          | ``CLOSE_OK`` entry's slot to 0   | slot at parse, and ``ITEM_CLOSE`` | ``make c1_mutants``, 9 of 9    |
+|     |          | and has no bound-slot input, and | issues ``item_q.slot``. The patch | killed, with a zero and an     |
+|     |          | the scheduler's ``ITEM_CLOSE``   | and the spares are sized for      | inverted bit at each site.     |
+|     |          | branch never issues              | both.                             | Faults                         |
+|     |          | ``item_q.slot``, so a change at  |                                   | ``c1_ingress_slot_field`` and  |
+|     |          | one site leaves ``evt_slot`` at  |                                   | ``c1_sched_slot_zero`` in C1's |
+|     |          | 0.                               |                                   | sign-off (run r24).            |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| U3  | High     | A spare flop with its clock tied | A committed spare list,           | ``make spare_checks`` on C0's  |
+|     |          | has no clock arrival, and the    | ``eco/c0_spares.txt``. The own    | and C1's routed layouts.       |
+|     |          | clock-tree check fails on it. A  | checks read it (``SPARE_LIST``),  | Faults ``c0_spare_used``       |
+|     |          | spare scan flop is counted by    | skip the unused listed spares,    | (clock check) and              |
+|     |          | the scan check and fails the     | print how many, and fail on       | ``c0_spare_missing``           |
+|     |          | chain count.                     | anything else. The spare flops    | (utilization check) in C0's    |
+|     |          |                                  | are non-scan (DFFHQNx1).          | sign-off (run r23). The spare  |
+|     |          |                                  |                                   | list compared with the built   |
+|     |          |                                  |                                   | one in both sign-offs.         |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| U4  | Medium   | The slot bits' register inputs   | The patch is designed at C0's     | Equivalence of the patched     |
+|     |          | also hold the queue's enable and | nets: a CLOSE decode and an AO21  | netlist in ``make c1``, which  |
+|     |          | room logic (the ingress's worst  | per slot bit at each site, on six | stops unless it is proved. The |
+|     |          | paths) and the step load of the  | spares                            | change list                    |
+|     |          | bank-grant loop, and net names   | (``flow/settings/c1_patch.tcl``). | ``eco/c1_changes.txt``         |
+|     |          | differ between syntheses. A      | Each attempt is proved equivalent | compared with the built one in |
+|     |          | comparison of cones by register  | to C1's synthesized netlist       | C1's sign-off (run r24).       |
+|     |          | name gives hundreds of gates,    | before routing.                   |                                |
+|     |          | not a patch that fits the        |                                   |                                |
+|     |          | spares.                          |                                   |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| U5  | Medium   | B0 has +1.3 ps of hold, 109.0 ps | C0 and C1 route only their new    | ``nets_rerouted`` of 60 in     |
+|     |          | worst data transition and 74.0   | and changed nets, in a session    | C0's sign-off (run r23) and of |
+|     |          | ps on clock nets. The router     | where every other net's wiring is | 20 in C1's (run r24). Their    |
+|     |          | moves neighbouring wires and     | held as special wiring, and       | records compare hold at FF,    |
+|     |          | clock trunks on an ECO, whatever | splice that wiring back into the  | transitions and clock nets     |
+|     |          | their wire type, so C0's tie     | DEF.                              | with B0's.                     |
+|     |          | nets or C1's patch can push B0's |                                   |                                |
+|     |          | tightest nets over.              |                                   |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+
+The spare budget was also corrected. Utilization counts the macros with
+the cells, so about 97 um2 is left below 56.5% in B0, not 45 um2, and the
+30 clusters take 50.3 um2 of it (Rowlock-DCMP specification, section
+14.2).
+
+In the builds of release 1.3, ``make c1_mutants`` killed 9 of 9 mutants.
+Sign-off's mutant check on C1's RTL caught 30 of 30 and 20 of 20 in its
+two parts, one drawn mutant holding ``bound_slot[1]`` at 1. The patch was
+proved equivalent to C1's synthesized netlist before routing, and the
+utilization check with the spare list read 56.37% on C0.
+
+G1 is a finding of the work on this release. In run r21 the flow's timer
+read the grade's input port hold 5.4 ps kinder than sign-off, and the
+grade's hold repair has worked since with the inputs' minimum delay at
+-6 ps. Both timers' reports of one port path were read on the grade's
+layout of run r21: ``scan_in[7]`` into the SI pin of
+``u_stage.g_context[0].unsent_q[14]``, hold at FF. Sign-off read +9.37 ps
+and the flow +14.49 ps. The 5.12 ps between them is split as given by the
+table below.
+
+=====================  ============  ========================================
+Term                   Flow kinder   Cause
+=====================  ============  ========================================
+Launch reference       2.84 ps       Another reference register
+Data                   1.50 ps       Port path's nets 8 to 13% heavier in
+                                     the layout tool's own extraction
+Capture clock          0.84 ps       Clock root net 7% lighter in the same
+                                     extraction
+Library hold           -0.06 ps
+Total                  5.12 ps
+=====================  ============  ========================================
+
+The constraints take the port delays against the register nearest the
+mean clock arrival, across both corners. The flow reads its constraints
+right after it loads the database, when no net has wire capacitance, so it
+picks that register from wire-free arrivals. Sign-off reads its
+parasitics first and loads the FF corner only, and picks another. 2,697
+registers lie within 1 ps of the mean, and their early arrivals at FF
+span 3.5 ps, so the pick alone moved the launch reference by 3.56 ps. The
+flow also times on the layout tool's own extraction and sign-off on
+OpenROAD's, which ``scripts/extract.tcl`` reproduces to an identical SPEF.
+Resistances agree within 3% between the two. Derates, driver model,
+latency, uncertainty and CRPR are the same in both timers. With sign-off's
+reference pin and sign-off's SPEF in one session, the flow read +9.38 ps
+against sign-off's +9.37 ps.
+
+B0's ECO, and so C0 and C1, times with the same pick and extraction, and
+every B0 port path starts 1.7 ps kinder in the flow. No port end came near
+the ECO's 1 ps margin, since the worst port hold at FF is +12.68 ps and the
+worst hold overall, +1.35 ps, is between registers, so B0 is unaffected.
+C0 runs no timing repair and C1's stage none either, so sign-off's timer
+alone judges their hold.
+
+The grade keeps its -6 ps input hold margin, with the cause given here,
+because it must rebuild byte for byte equal to release 1.2 and its flow is
+therefore not changed. The fix at the cause is to time the finishing
+stage on OpenROAD's extraction and read the constraints again after it,
+so that the reference is picked from extracted arrivals. It was tried in a
+scratch session only, where the flow read +9.43 ps against sign-off's
++9.37 ps in hold, and +18.76 ps against +19.46 ps in setup on the worst
+input path.
+
+6. Status
 =========
 
-Every bench run named above passes on the RTL of 0d2e560 with the bench of
+Every bench run named in sections 1 and 2 passes on the RTL of 0d2e560 with the bench of
 92e03bf (sign-off bench check, 15 of 15 items, with coverage and mutants
 passing), and the figures of R7 are 8 cycles against the 10 allowed. The
 channel density of R8 and the utilization of R10 are recorded for the
 placed design in run records r02 and r03 (channels 11 to 16%, utilization
 53.5 to 54.9%). The SRAM hold slack of R4 after routing is recorded in the
-first routed run, where it is still open.
+first routed run, where it is still open. The test ``close_slot`` of U2
+passes on C1's RTL, in the run without a mutant of ``make c1_mutants``.
+
+Three items of the grade stay open. T5 is met in part, since the inputs
+miss their setup target of +20 ps by 0.5 ps and the ``s_axis_tvalid`` tree
+still carries hold padding ahead of ``skid_q[50]``. The placement seeds
+of the grade spread wider than the aim of about 30 ps, seed 3 lying 46 ps
+below seed 1 (run r17). G1 stays open in the grade's flow, which keeps
+its -6 ps margin. U1 to U5 are covered by the checks of section 5 and by
+the sign-off of C0 (run r23) and of C1 (run r24).

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   integration.rst : hand-off views of A0 and B0 and their use at the top
+   integration.rst : hand-off views of dcmp and their use at the top
    ===========================================================================
 
 ==============================
@@ -16,7 +16,9 @@ Rowlock-DCMP integration notes
 of run r13. B0 is the hold and transition ECO of run r14 on A0's routed
 database, with RTL, ports, pins, outline, macros, power grid and clock tree
 unchanged. Release 1.2 adds a 1.3 GHz grade of the same footprint
-(section 5).
+(section 5). Release 1.3 adds C0, which is B0 with spare cells, and C1, a
+change of C0's metal alone that gives ``CLOSE_OK`` the slot of the closed
+stream (section 6).
 
 Release 1.0 had a die of 249.912 x 159.840 um. Release 1.1 keeps every
 pin on the edge, layer and track that it had in release 1.0 (the pin plan
@@ -25,8 +27,10 @@ corner along its edge), so only the north and east edges move, by 2.16 and
 1.08 um. The east pins keep their heights and move with the east edge.
 
 ``make views`` writes A0's views into ``build/views/a0`` from the finished
-database, and B0's into ``build/views/b0`` from the ECO database. Each
-folder holds the files listed in the table below, under the same names.
+database, and B0's into ``build/views/b0`` from the ECO database. C0's
+and C1's go into ``build/views/c0`` and ``build/views/c1``, each from its
+own database. Each folder holds the files listed in the table below, under
+the same names.
 
 =======================  ===================================================
 File                     Content
@@ -45,7 +49,9 @@ File                     Content
 B0's abstract is written too, and ``make views`` fails unless it equals
 A0's, together with the die area and the 477 pins of the two DEFs. A top
 can therefore take either revision without a floorplan change. Only the
-netlist, layout, parasitics, timing models and constraints differ.
+netlist, layout, parasitics, timing models and constraints differ. The
+abstracts, die areas and pins of the grade, C0 and C1 are compared with
+A0's in the same way.
 
 The GDS, DEF and netlist are copies of each revision's layout outputs. The
 parasitics are extracted by OpenROAD from the routed DEF with the
@@ -53,8 +59,8 @@ platform's rules, the extraction that the block's transition checks were
 run with and that agreed with sign-off's to 0.1 ps. The kit has one set of
 RC rules, so the one SPEF serves the SS, FF and TT corners. Each timing model is written in a session with
 only its own corner's libraries loaded, from the revision's functional
-constraints (A0 ``func.sdc``, B0 ``func_b0.sdc``) read without the input
-driver, since a model would count the driver into every arc and a session
+constraints (A0 ``func.sdc``, B0, C0 and C1 ``func_b0.sdc``) read without
+the input driver, since a model would count the driver into every arc and a session
 with both corners gives the fast model the slow clock-to-output delays. In
 the A0 views of run r13, the clock-to-output arc of ``m_axis_tvalid`` at
 the smallest load and input slew reads 406.7 ps (rise) in the SS model and
@@ -172,7 +178,94 @@ slack at FF with 10 ps of uncertainty. The static drop was 1.27% on
 ``VDD`` and 1.26% on ``VSS``, and the power on the sign-off workload
 92.3 mW at TT at 769 ps, 61.3 mW of it in the SRAM estimate.
 
-6. Limits of the figures
+6. Revisions C0 and C1
+======================
+
+Release 1.3 adds two revisions on B0's footprint, with B0's constraints
+and limits. C0 (``dcmp_c0``) is B0 with 420 spare cells in 30 clusters on
+sites that were filler, with no other cell moved and no other wire
+changed. It is the base that would tape out. C1 (``dcmp_c1``) connects six
+of those spares by metal alone and changes one event field. The
+specification, section 14, describes both.
+
+In C1, ``CLOSE_OK`` carries in ``evt_slot`` the slot that the closed
+stream was bound to. In A0, B0, the grade and C0 it carries 0.
+``CLOSE_IDLE`` gives 0 in every revision, and no other event, field or
+timing at the ports changes (interface specification, section 6). A host
+that reads the slot of ``CLOSE_OK`` must therefore know which revision it
+drives.
+
+The spare list ``eco/c0_spares.txt`` names every spare, one a line. The C0
+build writes it again as ``build/c0/c0_spares.txt``, and the sign-off of C0
+and of C1 compares the two. Its columns are given in the table below.
+
+============  ==============================================================
+Column        Content
+============  ==============================================================
+``cluster``   Cluster number, 0 to 29
+``instance``  ``spare_NN_ROLE``, with NN the cluster in two digits
+``cell``      The spare's cell
+``x_um``      x of the cell's lower left corner, in um
+``y_um``      y of the cell's lower left corner, in um
+============  ==============================================================
+
+Each cluster holds 14 cells, with the roles ``flop``, ``nand4``,
+``nor4``, ``oa22``, ``ao22``, ``oa21``, ``buffer``, ``nand2``, ``nor2``,
+``ao21a``, ``ao21b``, ``delay``, ``tielo`` and ``tiehi``. Their inputs
+hang on the cluster's tie nets, ``spare_NN_tie_lo`` and
+``spare_NN_tie_hi``. A later change takes the nearest free spare of the
+cell that it needs, where a spare is free while every input is on a tie
+net of its cluster. The change moves the inputs from the tie net to its
+own nets and drives a new net from the output, in metal alone, and the
+spare keeps its name and place. The spare list stays as it is, and the
+project's own checks then report the spare as used and judge it as logic.
+A used flop must be joined to a clock leaf net and to a scan chain by
+metal, since the clock check takes it as a sink and the scan check
+expects it in a chain.
+
+C1's change list ``eco/c1_changes.txt`` is written by the patch and
+compared with the built one by C1's sign-off. Its lines are given in the
+table below.
+
+============  ==================================================  ========
+Line          Content                                             C1
+============  ==================================================  ========
+``spare``     Spare, cell, gate, input pins with their nets and   6
+              the new output net
+``cut``       Old net, the loads moved off it and the new net     4
+``made``      New net                                             6
+``rerouted``  Net routed by the change                            20
+============  ==================================================  ========
+
+``make views`` writes the views of C0 and C1 under the names of section 1,
+with the timing models and constraints from ``func_b0.sdc`` and
+``shift_b0.sdc``. It fails unless their LEF abstract, die area, pins and
+pin order equal A0's, so a top can take either in place of A0 or B0
+without a floorplan change.
+
+The figures of C0 and C1 known so far are given beside B0's in the table
+below.
+
+=============================  ============  ==============  ===============  ==============================
+Figure                         B0 (r14)      C0              C1               Source
+=============================  ============  ==============  ===============  ==============================
+Spare cells                    none          420, 50.3 um2   420, 50.3 um2    spare list
+Spares used                    none          0               6                change list
+Nets routed over the base      none          60              20               tie nets of C0, change list
+Utilization, routed            56.24%        56.37%          C0's cells       ``make check_metrics``
+=============================  ============  ==============  ===============  ==============================
+
+C0's utilization was read by ``make check_metrics`` with the spare list on
+the C0 layout built for release 1.3. C1 keeps C0's cells and places, which
+its ``[frozen]`` table holds, and its utilization was not read separately.
+In those builds C0's tie nets routed clean at the third attempt, after
+nine sites had been taken out, and C1's changed nets at the first.
+Sign-off's ``nets_rerouted`` must equal the C0 and C1 counts of the table.
+The setup, hold, transition, IR drop and power figures of C0 and C1 stand
+in the README's table of release 1.3, from the sign-off of C0 (run r23)
+and of C1 (run r24).
+
+7. Limits of the figures
 ========================
 
 Paths that touch the SRAM are estimates, because the macro has a typical

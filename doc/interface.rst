@@ -337,9 +337,10 @@ ingress order of the beats that caused them, at most one a cycle. The codes
 are given by the table below. ``evt_tid`` is the packet's stream.
 ``evt_slot`` is the slot field of the CFG beat for ``LOAD_OK``,
 ``LOAD_IN_USE``, ``LOAD_BAD``, ``OPEN_OK``, ``OPEN_IS_OPEN`` and
-``OPEN_NO_DICT``. It is zero for ``CLOSE_OK``, ``CLOSE_IDLE``, ``BAD_CMD``,
+``OPEN_NO_DICT``. It is zero for ``CLOSE_IDLE``, ``BAD_CMD``,
 ``NOT_OPEN``, ``BAD_OFFSET``, ``LIT_SHORT``, ``LIT_EXCESS`` and
-``BAD_BEAT``.
+``BAD_BEAT`` in every revision. For ``CLOSE_OK`` it depends on the
+revision, as given at the end of this section.
 
 A ``BAD_BEAT`` is found when its beat is parsed, and a record's event when
 the scheduler takes the record, so within one data packet the order of a
@@ -367,6 +368,19 @@ Code    Name              Cause
 ``12``  ``LOAD_BAD``      LOAD malformed, slot left not loaded
 ``13``  ``BAD_BEAT``      Beat of the wrong kind, ignored (section 3.1)
 ======  ================  ===================================================
+
+The slot field of a CLOSE beat is ignored, and the code, ``evt_tid``,
+order and timing of ``CLOSE_OK`` are the same in every revision. Its
+``evt_slot`` in each revision (Rowlock-DCMP specification, section 14.1)
+is given by the table below. The bound slot is the slot of the OPEN that
+opened the stream, as it stands when the CLOSE is parsed.
+
+=====================================  ====================================
+Revision                               ``evt_slot`` of ``CLOSE_OK``
+=====================================  ====================================
+A0, B0, the 1.3 GHz grade and C0       0
+C1                                     Slot that the stream was bound to
+=====================================  ====================================
 
 7. Reset
 ========

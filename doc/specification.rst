@@ -1098,8 +1098,319 @@ placement or on the routed layout (runs r17, r18 and r21):
   (run r21).
 * Hold repair takes the inputs' minimum delay as -6 ps, where the
   constraints give 0, since the flow's timer read a scan input's hold
-  5.4 ps better than sign-off (run r21). Sign-off keeps 0.
+  5.4 ps better than sign-off (run r21). Sign-off keeps 0. The cause, a
+  different reference register for the port delays and the layout tool's
+  own extraction, is given in the design review (finding G1).
 * After the detailed route, mending rounds hold every data pin to 1 ps
   under 110 ps by OpenROAD's extraction, with a stronger driver or a
   buffer halfway between the driver and the late loads
   (``flow/mend.tcl``).
+
+14. Spare cells and a metal-only change
+=======================================
+
+14.1 Revisions
+--------------
+
+A block whose base layers have taped out takes a late change of function
+in metal, on spare cells placed before tapeout. Release 1.3 adds both
+steps beside A0, B0 and the 1.3 GHz grade, which stay as released in 1.2.
+C0 is B0 with spare cells, the base that would tape out. C1 changes only
+C0's metal, so that ``CLOSE_OK`` carries the slot of the closed stream.
+Each is a script on a routed database, as B0 is, with its own sign-off
+configuration. The five revisions are listed in the table below.
+
+========  ==============  ======================  =====================  ===============
+Revision  Configuration   Built from              Build folder           ``evt_slot`` of
+                                                                         ``CLOSE_OK``
+========  ==============  ======================  =====================  ===============
+A0        ``dcmp``        RTL of 0d2e560          ``build/flow``         0
+B0        ``dcmp_b0``     A0's routed database    ``build/eco``          0
+Grade     ``dcmp_1300``   RTL of 0d2e560          ``build/flow_1300``    0
+C0        ``dcmp_c0``     B0's routed database    ``build/c0``           0
+C1        ``dcmp_c1``     C0's routed database    ``build/c1``           bound slot
+========  ==============  ======================  =====================  ===============
+
+C0 and C1 take B0's constraints (``func_b0.sdc``, ``shift_b0.sdc``) and
+B0's limits: 833 ps at SS, 10 ps of hold uncertainty at FF in both modes,
+110 ps on data and 80 ps on clock nets. Their pins, pin order and outline
+are A0's.
+
+14.2 Spare plan
+---------------
+
+The spares are planned as for a base that tapes out before any change is
+known, so their places do not depend on C1. The block holds 30 clusters of
+14 cells, 420 cells of 50.3 um2 in all. Every cell is LVT
+(``_ASAP7_75t_L``). The inputs of the NAND and AND-OR cells are tied high
+and those of the other cells low, so that every output rests at a known
+level. Each cluster has a tie cell of each level and two tie nets,
+``spare_NN_tie_lo`` and ``spare_NN_tie_hi``, which keeps tie wiring inside
+the cluster. The cells of one cluster are given in the table below.
+
+==========  ===============  ==========  ======  =======================================
+Instance    Cell             Width (um)  Inputs  Use
+==========  ===============  ==========  ======  =======================================
+``flop``    ``DFFHQNx1``     1.080       low     State for a change. It is not a scan
+                                                 flop, so the scan chains do not count it.
+``nand4``   ``NAND4xp75``    0.756       high    Decode of four inputs
+``nor4``    ``NOR4xp75``     0.756       low     Decode of four inputs
+``oa22``    ``OA22x2``       0.540       low     AND of two OR terms
+``ao22``    ``AO22x1``       0.486       high    2:1 select, or OR of two AND terms
+``oa21``    ``OA21x2``       0.378       low     Term gated onto a function
+``buffer``  ``BUFx4``        0.378       low     Strong driver for a long change net
+``nand2``   ``NAND2x1``      0.324       high    Two-input gate, or an inverter with
+                                                 its inputs joined
+``nor2``    ``NOR2x1``       0.324       low     Two-input gate, or an inverter
+``ao21a``   ``AO21x1``       0.324       high    Term added to a function
+``ao21b``   ``AO21x1``       0.324       high    Second of the same, since changes of
+                                                 function take this gate most
+``delay``   ``HB1xp67``      0.216       low     Hold delay on a change path
+``tielo``   ``TIELOx1``      0.162       none    Low tie of the cluster
+``tiehi``   ``TIEHIx1``      0.162       none    High tie of the cluster
+==========  ===============  ==========  ======  =======================================
+
+The flop's clock and data are tied low. A cluster takes 6.210 um of row,
+115 sites of 0.054 um.
+
+Utilization counts the macros with the standard cells and taps over the
+core (section 8.1), so the spares share with B0 the room below the band's
+ceiling. The count of clusters follows from that room, as derived in the
+table below.
+
+=============================  ==============  =============================
+Quantity                       Value           Derivation
+=============================  ==============  =============================
+Core area                      37,498 um2      section 13.4
+B0, routed (run r14)           56.24%          ``make check_metrics``
+Room below 56.5%               about 97 um2    37,498 x (0.565 - 0.5624)
+One cluster                    1.677 um2       6.210 x 0.270 um
+30 clusters                    50.3 um2        30 x 1.677 um2
+Room left                      about 47 um2    97 - 50.3
+=============================  ==============  =============================
+
+The clusters stand on a grid over the standard-cell area, in proportion
+to its cell area. The core is cut into 12 columns and 8 rows of tiles,
+about 20.4 x 19.2 um each. The weight of a tile is the area of its
+standard cells, taps and fillers aside. The 30 clusters are shared among
+the tiles by the largest remainder of each tile's share of the total. A
+tile with several clusters splits its cells by x into parts of equal
+area, and each cluster's point is the area centroid of its cells.
+
+No spare stands in the bank band, taken as the box of the macros with
+their halo, which covers the channels between them. None stands in a
+region either, which leaves out the channel fences, their keep-outs and
+the write-buffer strip. The cells in these areas are left out of the
+weights too. The west and east ends of the band's rows hold the ingress
+and the egress logic and are part of the spared area.
+
+Each cell of a cluster, the widest first, takes the free site nearest its
+point in a row within 12 um of it. B0's rows are filled, so the free
+sites are the filler runs. The flop's cell holds M2 shapes, so the flop
+takes only a site where B0's M2 wires clear them by 40 nm.
+
+14.3 Building C0
+----------------
+
+C0 is made by ``flow/spares.tcl`` on B0's routed database. The fillers
+under the spares are removed, the spares are placed, and the sites left
+free are filled again with fillers named ``C0_FILLER_*``. No other cell
+moves. Each spare input is connected to its cluster's tie net of the
+level that section 14.2 gives.
+
+Only the 60 tie nets are routed. They are routed by ``flow/held_route.tcl``
+in a scratch session read from the placed DEF, in which the wiring of
+every other net is made special wiring, which the router takes as it
+stands. The router would otherwise move neighbouring wires and clock
+trunks, whatever their wire type, and B0 has about a picosecond of hold
+slack at FF. The new wiring of the listed nets is then spliced into the
+placed DEF by ``flow/splice_def.py``, which stops when the two DEFs define
+different vias.
+
+A spare whose pin the held wiring shuts in, leaving it no access point,
+is written to a list of blocked sites, and so is a spare that a routing
+marker names or comes within 3 um of. The spares are then placed again
+without those sites. ``make c0`` allows eight attempts and writes
+``c0.def``, ``c0.v``, ``c0.odb``, ``c0.gds`` and the spare list
+``c0_spares.txt`` into ``build/c0``.
+
+14.4 Function change of C1
+--------------------------
+
+In A0, B0, the grade and C0, ``CLOSE_OK`` gives ``evt_slot`` 0. In C1,
+``CLOSE_OK`` carries in ``evt_slot`` the slot that the stream was bound
+to, ``stream_slot[tid]`` when the CLOSE is parsed. ``CLOSE_IDLE`` and
+every other event keep their fields, order and timing. The interface
+specification, section 6, states both behaviours.
+
+The change has two sites, and neither adds a register, port or pipeline
+stage:
+
+1. In the ingress, the ``CLOSE_OK`` entry takes the new input
+   ``bound_slot`` in place of 0. The top connects it to
+   ``stream_slot[cfg_tid]``, which ``dcmp_dict`` already selects for its
+   slot count.
+2. In the scheduler, the ``ITEM_CLOSE`` branch issues ``item_q.slot`` as
+   ``event_slot``, as the LOAD and OPEN branches do.
+
+``rtl/``, ``tb/``, ``design.json`` and the released scripts are not
+changed, so A0, B0 and the grade rebuild as before. C1's RTL and bench are
+the released files with ``eco/c1_rtl.patch`` and ``eco/c1_tb.patch``
+applied by make to a copy in ``build/c1/src`` (``make c1_src``).
+``design_c1.json`` names that copy, and C1's synthesis (``make c1_syn``,
+into ``build/c1/syn`` with A0's script and constraints), its equivalence
+reference and its reset check read it.
+
+The bench patch gives ``CLOSE_OK`` the bound slot in the model and adds
+the test ``close_slot``. It closes eight streams spread over the four
+slots in another order than they were opened, re-opens one stream on each
+slot in turn, refuses CLOSEs of streams last bound to slots 1 to 3, and
+closes streams behind a LOAD that waits for a CLOSE. Every CLOSE carries
+a slot field other than the bound slot, which the command ignores. The
+test compares each CLOSE outcome at the port with its plan and fails
+unless ``CLOSE_OK`` was seen on all four slots. A run of the patched bench
+can name several tests, separated by commas, and ``close_slot`` runs
+after ``close_load`` on the same engine. C1's design file lists them as
+``+test=close_load,close_slot`` among its twelve runs.
+
+14.5 The C1 patch
+-----------------
+
+No tool computes the patch. Each slot bit's register input also holds the
+queue's enable and room logic and the step load of the bank-grant loop,
+and a comparison of cones by register name gives hundreds of gates. The
+patch is therefore designed at C0's nets, whose names are those of the
+synthesized netlist (it rebuilds byte for byte). Each net was found by
+its function on random register states. The nets are given in the table
+below.
+
+=======================  ============  ======================================
+Role                     C0 net        Function
+=======================  ============  ======================================
+``kind1_n``              ``_019485_``  Pushed entry's kind, bit 1 inverted
+``kind0_n``              ``_019483_``  Pushed entry's kind, bit 0 inverted
+``entry_slot0``, ``1``   ``_019468_``  Pushed entry's slot, to the four queue
+                         ``_019471_``  entries
+``bound_slot0``, ``1``   ``_049448_``  ``stream_slot[cfg_tid]`` in
+                         ``_049443_``  ``dcmp_dict``
+``close_load``           ``_015801_``  Term that loads ``close_done`` into
+                                       the step register
+``item_slot0``, ``1``    ``_015810_``  ``item_q.slot``
+                         ``_015812_``
+``step_slot0``, ``1``    ``_015811_``  Slot inputs of the step register
+                         ``_015813_``  (``step_q[1]``, ``step_q[2]``)
+=======================  ============  ======================================
+
+Of the five entry kinds, only CLOSE has kind[1] set and kind[0] clear. A
+NAND2 with its inputs joined inverts ``kind0_n``, and a NOR2 gives the
+CLOSE decode. The slot of every other kind is 0 at a CLOSE, so an AO21
+per slot bit ORs the bound slot into the pushed entry's slot under that
+decode. At issue the step's slot is 0 whenever ``close_done`` loads, so an
+AO21 per slot bit ORs the item's slot into the step register's slot input
+under that term. The gates are given in the table below, each on the
+nearest free spare of its cell (``flow/settings/c1_patch.tcl``).
+
+==================  ==================  =========  ===============================  ==============================
+Gate                Spare               Cell       Output                           Loads taken over
+==================  ==================  =========  ===============================  ==============================
+``c1_kind0``        ``spare_01_nand2``  NAND2x1    kind[0]                          none
+``c1_close``        ``spare_01_nor2``   NOR2x1     kind[1] and not kind[0]          none
+``c1_entry_slot0``  ``spare_01_ao21a``  AO21x1     entry slot[0] or (CLOSE and      ``_019468_`` at four queue
+                                                   bound slot[0])                   entries
+``c1_entry_slot1``  ``spare_01_ao21b``  AO21x1     entry slot[1] or (CLOSE and      ``_019471_`` at four queue
+                                                   bound slot[1])                   entries
+``c1_step_slot0``   ``spare_07_ao21b``  AO21x1     step slot[0] or (``close_load``  ``_015811_`` at
+                                                   and item slot[0])                ``u_sched.step_q[1]``
+``c1_step_slot1``   ``spare_07_ao21a``  AO21x1     step slot[1] or (``close_load``  ``_015813_`` at
+                                                   and item slot[1])                ``u_sched.step_q[2]``
+==================  ==================  =========  ===============================  ==============================
+
+The patch uses 6 spares, cuts 4 nets, makes 6 and reroutes 20: the 11
+C0 nets of the table above, the 6 new nets and the 3 tie nets that the
+used spares leave (``spare_01_tie_lo``, ``spare_01_tie_hi``,
+``spare_07_tie_hi``). ``flow/c1_patch.tcl`` writes them to the change
+list, committed as ``eco/c1_changes.txt``.
+
+Each attempt of ``make c1`` proves the patched netlist equivalent to C1's
+synthesized netlist before any routing, and stops if it is not proved.
+The changed nets are then routed with every other wire held and spliced
+back, as for C0. Spares near the routing markers of an attempt are left
+out of the next, for up to six attempts. A timing or transition miss after
+the patch can be mended only with spare buffers and delay cells, since no
+cell can be added.
+
+14.6 Checks
+-----------
+
+The committed spare list ``eco/c0_spares.txt`` names every spare.
+Sign-off of C0 and of C1 compares it with the list that the C0 build
+writes, and sign-off of C1 compares ``eco/c1_changes.txt`` with the
+patch's list. The project's own checks of utilization, SLVT share, hold
+buffers, the clock tree and the scan chains read the list when
+``SPARE_LIST`` names it. A spare is unused when none of its outputs drives
+an input or a port, and a tie cell is unused when it drives only unused
+spares. The checks skip the unused spares and print how many, and fail on
+a listed spare that is missing or has another cell. A used spare is
+judged as logic, as given in the table below.
+
+=========================  ===============================================
+Check                      Spares
+=========================  ===============================================
+Utilization                Every spare counts, used or not
+SLVT share                 Used spares only
+Hold buffers               Used delay cells, found by their cell
+Clock tree                 A used flop is a sink, an unused one is left
+                           out
+Scan chains                A used flop is expected in a chain, so the
+                           flush fails on the chain length without it
+=========================  ===============================================
+
+``make spare_checks`` runs the checks of utilization, clock tree, clock
+network transition and scan on C0's and C1's routed layouts, and the reset
+check on C1's RTL. Two faults of C0's sign-off show the guard failing.
+``c0_spare_used`` connects a spare flop's output to the nearest logic
+gate, and the clock check fails, since the flop's clock is tied.
+``c0_spare_missing`` removes a listed spare gate, and the utilization
+check fails.
+
+The ``[frozen]`` tables of the two configurations are given in the table
+below.
+
+========  =================  =======================================  ==================
+Revision  Against            Kept                                     Except
+========  =================  =======================================  ==================
+C0        B0's routed DEF    ports, logic, clock tree, placement,     ``spare_*_flop``
+                             pins, pin order, outline
+C1        C0's routed DEF    base layers, ports, pins, pin order,     none
+                             outline
+========  =================  =======================================  ==================
+
+The check counts no fillers, so the removed fillers need no ``except``
+entry, and an entry that matches nothing fails the check. Each spare flop
+counts as an added register in ``logic`` and as an added sink in
+``clock_tree``, so the flops stand under ``except``. Sign-off's
+``nets_rerouted`` must be 60 for C0, the tie nets, and 20 for C1, the nets
+of the change list.
+
+C0's sign-off checks the equivalence of its netlist, spares included,
+with A0's synthesized netlist, and C1's with the netlist synthesized from
+C1's RTL. C1's bench runs under ``design_c1.json``, and ``make c1_mutants``
+runs it against the nine mutants of ``tests/faults/c1_*.patch``, listed
+in the table below. C1's sign-off plants the first and the last.
+
+==================================  =======================================
+Mutant                              Bug
+==================================  =======================================
+``c1_ingress_slot_field``           ``CLOSE_OK`` slot from the command field
+``c1_ingress_slot_zero``            ``CLOSE_OK`` entry slot stuck at 0
+``c1_ingress_slot_bit0``, ``bit1``  ``CLOSE_OK`` entry slot bit inverted
+``c1_ingress_idle_slot``            ``CLOSE_IDLE`` slot from the old binding
+``c1_bound_slot_stream``            Bound slot of the neighbouring stream
+``c1_sched_slot_bit0``, ``bit1``    Issued CLOSE slot bit inverted
+``c1_sched_slot_zero``              Issued CLOSE slot stuck at 0
+==================================  =======================================
+
+C0 runs no timing repair and C1's stage none either, so sign-off's timer
+alone judges their hold. The flow's timer reads port paths kinder than
+sign-off (design review, finding G1). Their run figures stand in the
+integration notes.

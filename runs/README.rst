@@ -36,12 +36,16 @@ r19  Grade, sign-off     +25.0       0        +5.5 (FF)  0         0    9,820   
 r20  Release, all three  +25.0       0        +1.3 (FF)  0         0    9,820   ``r20_release.rst``
 r21  Grade, sign-off     +19.5       0        +4.9 (FF)  0         0    9,752   ``r21_grade_hold_cells.rst``
 r22  Release, all three  +19.5       0        +1.3 (FF)  0         0    9,752   ``r22_release.rst``
+r23  C0 sign-off         +37.2       0        +1.3 (FF)  0         0    9,734   ``r23_c0_signoff.rst``
+r24  C1 sign-off         +37.2       0        +1.3 (FF)  0         0    9,734   ``r24_c1_signoff.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ============================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
 with ``signoff run signoff/dcmp.toml --record`` in run r13, its
 ``dcmp_b0`` rows with ``signoff run signoff/dcmp_b0.toml --record`` in run
-r14 and its ``dcmp_1300`` rows with ``signoff run signoff/dcmp_1300.toml
---record`` in run r21 (first in run r19). Its record check holds every
+r14, its ``dcmp_1300`` rows with ``signoff run signoff/dcmp_1300.toml
+--record`` in run r21 (first in run r19), and its ``dcmp_c0`` and
+``dcmp_c1`` rows with ``--record`` on their configurations in runs r23 and
+r24. Its record check holds every
 later whole run to those figures within 2%. It is written anew only by
 running that command again; it is not edited by hand.
