@@ -38,6 +38,7 @@ r21  Grade, sign-off     +19.5       0        +4.9 (FF)  0         0    9,752   
 r22  Release, all three  +19.5       0        +1.3 (FF)  0         0    9,752   ``r22_release.rst``
 r23  C0 sign-off         +37.2       0        +1.3 (FF)  0         0    9,734   ``r23_c0_signoff.rst``
 r24  C1 sign-off         +37.2       0        +1.3 (FF)  0         0    9,734   ``r24_c1_signoff.rst``
+r25  Release, all five   +19.5       0        +1.3 (FF)  0         0    9,734   ``r25_release.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ============================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
