@@ -252,13 +252,11 @@ Figure                         B0 (r14)      C0              C1               So
 Spare cells                    none          420, 50.3 um2   420, 50.3 um2    spare list
 Spares used                    none          0               6                change list
 Nets routed over the base      none          60              20               tie nets of C0, change list
-Utilization, routed            56.24%        56.37%          C0's cells       ``make check_metrics``
+Utilization, routed            56.24%        56.37%          56.37%           ``make spare_checks``
 =============================  ============  ==============  ===============  ==============================
 
-C0's utilization was read by ``make check_metrics`` with the spare list on
-the C0 layout built for release 1.3. C1 keeps C0's cells and places, which
-its ``[frozen]`` table holds, and its utilization was not read separately.
-In those builds C0's tie nets routed clean at the third attempt, after
+C0's and C1's utilization was read by ``make spare_checks``, with the
+spare list, in the release runs of 1.3 (runs r25 and r26). In those builds C0's tie nets routed clean at the third attempt, after
 nine sites had been taken out, and C1's changed nets at the first.
 Sign-off's ``nets_rerouted`` must equal the C0 and C1 counts of the table.
 The setup, hold, transition, IR drop and power figures of C0 and C1 stand

@@ -81,12 +81,12 @@ Views
 
 ``make views`` wrote the views of all five in 4 min 5 s and then failed
 its comparison: B0's and the grade's LEF equal A0's, but C0's differs,
-because it lists the supply pins VDD and VSS with their strap shapes,
-which A0's LEF does not. C0's and C1's databases are read from their DEF
-(``flow/revision_views.tcl``), whose special nets the LEF writer then
-takes as pins. This is a miss of the release run and stays open; the
-signal pins, die and pin order were held equal by each sign-off's
-``[frozen]`` table.
+since it lists the supply pins VDD and VSS with their strap shapes at its
+start. This record first read that as supply pins which A0's LEF does
+not have; run r26 found that A0's has the same two pins at its end, and
+that only the order differed. It changed how C0's and C1's databases are
+read and wrote the views again (``runs/r26_views.rst``). The signal pins,
+die and pin order were held equal by each sign-off's ``[frozen]`` table.
 
 Not checked
 ===========
