@@ -55,7 +55,7 @@ LEFS      = $(addprefix $(ASAP7_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_
 
 RTL_FILES   ?= $(wildcard rtl/*.sv)
 SYN_SDC     ?= constraints/flow.sdc
-SYN_SDC_FILES ?= $(filter-out %_b0.sdc $(foreach grade,$(GRADES),%_$(grade).sdc),$(wildcard constraints/*.sdc))
+SYN_SDC_FILES ?= $(filter-out %_b0.sdc $(foreach other,$(GRADES) $(REVISIONS),%_$(other).sdc),$(wildcard constraints/*.sdc))
 SYN_THREADS ?= 4
 
 # The constraints source sign-off's helper, which synthesis reads only from a
@@ -176,3 +176,11 @@ check_reset: $(DESIGN_FILES) $(CELL_MODELS) tests/reset_x_tb.sv tb/fakeram_256x1
 	  [ $$status -eq 0 ] && grep -q '^reset_x PASS' $(CHECK_DIR)/reset_x/sim.log
 
 .PHONY: check_scan check_reset
+
+# ----------------------------------------------------------------------------
+# Bench harnesses
+# ----------------------------------------------------------------------------
+
+# Own harnesses of the bench (the lockstep check, the enable duty probe)
+# append their sources, the bench and its plusargs
+SIM_BENCH = $(SIM_RUN) -nospecify -v $(SIM_CELLS) --top dcmp_tb
