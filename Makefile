@@ -21,16 +21,48 @@ SIM_DIR       := build/sim_$(GRADE)
 CHECK_DIR     := build/checks_$(GRADE)
 endif
 
+# A revision laid out from synthesis on, such as the D0 stepping (make
+# REVISION=d0 ...), is built the same way in folders of its own under
+# build/<revision>, from its patched copy of the sources, its design file
+# (design_<revision>.json), its layout settings (flow/settings/
+# revision_<revision>) and the B0 constraints, whose targets it is built to.
+REVISIONS := d0
+REVISION  ?=
+ifneq ($(REVISION),)
+ifeq ($(filter $(REVISION),$(REVISIONS)),)
+$(error REVISION=$(REVISION) is not one of the revisions: $(REVISIONS))
+endif
+ifneq ($(GRADE),)
+$(error give GRADE or REVISION, not both)
+endif
+SYN_DIR       := build/$(REVISION)/syn
+SYN_SDC       := constraints/flow_$(REVISION).sdc
+SYN_SDC_FILES := constraints/clock.sdc constraints/ports.sdc constraints/flow.sdc constraints/flow_$(REVISION).sdc
+RTL_FILES     := $(addprefix build/$(REVISION)/src/,$(wildcard rtl/*.sv))
+DESIGN_JSON   := design_$(REVISION).json
+SIM_DIR       := build/$(REVISION)/sim
+CHECK_DIR     := build/$(REVISION)/checks
+endif
+
 include tools/tools.mk
 
 SHELL       := /bin/bash
 BUILD       := build
-ifeq ($(GRADE),)
+ifneq ($(REVISION),)
+PNR_DIR     := $(BUILD)/$(REVISION)/flow
+SDC_FUNC    := constraints/func_b0.sdc
+SDC_SHIFT   := constraints/shift_b0.sdc
+SDC_FLOW    := constraints/flow_$(REVISION).sdc
+SDC_FILES   := $(filter-out $(foreach grade,$(GRADES),%_$(grade).sdc) $(foreach revision,$(filter-out $(REVISION),$(REVISIONS)),%_$(revision).sdc),$(wildcard constraints/*.sdc))
+GRADE_SETTINGS = $(wildcard flow/settings/revision_$(REVISION)/common.tcl flow/settings/revision_$(REVISION)/$(1).tcl)
+REVISION_CTS_INPUTS := flow/place_spares.tcl flow/settings/spares.tcl
+export FLOW_REVISION := $(REVISION)
+else ifeq ($(GRADE),)
 PNR_DIR     := $(BUILD)/flow
 SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 SDC_FLOW    := constraints/flow.sdc
-SDC_FILES   := $(filter-out %_b0.sdc $(foreach grade,$(GRADES),%_$(grade).sdc),$(wildcard constraints/*.sdc))
+SDC_FILES   := $(filter-out %_b0.sdc $(foreach other,$(GRADES) $(REVISIONS),%_$(other).sdc),$(wildcard constraints/*.sdc))
 GRADE_SETTINGS =
 else
 PNR_DIR     := $(BUILD)/flow_$(GRADE)
@@ -70,7 +102,7 @@ scan_swap_inputs    := $(PNR_DIR)/pdn.odb
 global_place_inputs := $(PNR_DIR)/scan_swap.odb $(SDC_FILES)
 scan_stitch_inputs  := $(PNR_DIR)/global_place.odb $(SDC_FILES)
 detail_place_inputs := $(PNR_DIR)/scan_stitch.odb $(SDC_FILES)
-cts_inputs          := $(PNR_DIR)/detail_place.odb $(SDC_FILES)
+cts_inputs          := $(PNR_DIR)/detail_place.odb $(SDC_FILES) $(REVISION_CTS_INPUTS)
 route_inputs        := $(PNR_DIR)/cts.odb $(SDC_FILES) flow/mend.tcl
 finish_inputs       := $(PNR_DIR)/route.odb $(SDC_FILES)
 
@@ -105,6 +137,12 @@ $(NETLIST): $(SYN_DIR)/dcmp.v ;
 endif
 
 place: $(PNR_DIR)/placed.def
+
+# A revision's clock tree stage writes the list of the spares that it placed
+ifneq ($(REVISION),)
+$(PNR_DIR)/spares.txt: $(PNR_DIR)/cts.odb
+	@test -f $@
+endif
 
 # The finishing stage writes these beside its database. The recipe makes
 # make look at them again, so that the GDS follows a new final DEF.
@@ -143,6 +181,27 @@ grade_$(1):
 endef
 
 $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
+
+ifeq ($(REVISION),)
+
+# ---------------------------------------------------------------------------
+# Revisions laid out from synthesis on
+# ---------------------------------------------------------------------------
+
+# As a grade's, a revision's layout is built by a make of its own
+# (REVISION=<revision>), which builds only what changed.
+define revision_rules
+$(addprefix $(BUILD)/$(1)/flow/,finish.odb final.gds final.def final.v spares.txt): $(1) ;
+
+$(1):
+	@$$(MAKE) --no-print-directory REVISION=$(1) gds $(BUILD)/$(1)/flow/final.v $(BUILD)/$(1)/flow/spares.txt
+
+.PHONY: $(1)
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
+
+endif
 
 # ---------------------------------------------------------------------------
 # B0 stepping
@@ -366,6 +425,57 @@ c1: $(C1_DIR)/c1.gds $(C1_DIR)/c1.v $(C1_DIR)/c1_changes.txt
 .PHONY: c1
 
 # ---------------------------------------------------------------------------
+# D0 revision sources
+# ---------------------------------------------------------------------------
+
+# D0's RTL is C1's with the clock gates of eco/d0_rtl.patch on top, and its
+# bench is C1's, in a copy under build/d0/src that is rewritten file by file
+# only where the content changes.
+D0_DIR      := $(BUILD)/d0
+D0_SRC      := $(D0_DIR)/src
+D0_PATCHES  := eco/c1_rtl.patch eco/c1_tb.patch eco/d0_rtl.patch
+D0_RTL      := $(addprefix $(D0_SRC)/,$(wildcard rtl/*.sv))
+
+$(D0_SRC)/copy.stamp: $(wildcard rtl/*.sv tb/*.sv) $(D0_PATCHES) FORCE
+	@rm -rf $(D0_SRC).new
+	@mkdir -p $(D0_SRC).new
+	@cp -r rtl tb $(D0_SRC).new/
+	@for patch in $(D0_PATCHES); do \
+	  patch -s -p1 -d $(D0_SRC).new < $$patch || { echo "d0: $$patch does not apply" >&2; exit 1; }; \
+	done
+	@mkdir -p $(D0_SRC)
+	@cd $(D0_SRC).new && find . -type f | sort | while read -r file; do \
+	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file); cp -f $$file ../src/$$file; echo "d0: $$file"; }; \
+	done
+	@rm -rf $(D0_SRC).new
+	@sha256sum $(D0_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(D0_RTL): $(D0_SRC)/copy.stamp ;
+
+d0_src: $(D0_SRC)/copy.stamp
+
+# D0's netlist comes from the patched copy with A0's synthesis script and
+# D0's flow constraints, which hold B0's targets from synthesis on
+D0_SYN_DIR := $(D0_DIR)/syn
+
+ifeq ($(REVISION),)
+$(D0_SYN_DIR)/dcmp.v: $(D0_RTL)
+	@$(MAKE) --no-print-directory REVISION=d0 $@
+endif
+
+d0_syn: $(D0_SYN_DIR)/dcmp.v
+
+# Each deliberate bug of the clock gate enables in tests/faults/d0_*.patch
+# goes against every run of D0's bench, each in its own copy of D0's sources
+D0_MUTANTS := $(sort $(filter-out %/d0_tready_late.patch,$(wildcard tests/faults/d0_*.patch)))
+
+d0_mutants: $(D0_SRC)/copy.stamp
+	@MAKE="$(MAKE)" bash tests/c1_mutants.sh $(D0_SRC) $(D0_DIR)/mutants design_d0.json $(D0_MUTANTS)
+
+.PHONY: d0_src d0_syn d0_mutants
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
@@ -435,12 +545,18 @@ view_c1_db     := $(C1_DIR)/c1.odb
 view_c1_layout := $(C1_DIR)/c1.gds $(C1_DIR)/c1.def $(C1_DIR)/c1.v
 view_c1_suffix := _b0
 
-VIEW_REVISIONS := a0 b0 $(GRADES) c0 c1
+# D0 is laid out from synthesis on, to B0's targets, whose constraints it
+# takes
+view_d0_db     := $(BUILD)/d0/flow/finish.odb
+view_d0_layout := $(addprefix $(BUILD)/d0/flow/,final.gds final.def final.v)
+view_d0_suffix := _b0
+
+VIEW_REVISIONS := a0 b0 $(GRADES) c0 c1 d0
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
 
 # Pins and outline are frozen for B0, C0 and C1 and held to A0's for every
-# grade, so their abstracts and DEF pins must equal A0's.
+# grade and for D0, so their abstracts and DEF pins must equal A0's.
 views: $(foreach revision,$(VIEW_REVISIONS),$(VIEW_DIR)/$(revision)/views.done)
 	@for revision in $(filter-out a0,$(VIEW_REVISIONS)); do \
 	  cmp -s $(VIEW_DIR)/a0/dcmp.lef $(VIEW_DIR)/$$revision/dcmp.lef || { \
@@ -596,7 +712,7 @@ fault_layout:
 SIGNOFF_CONFIG := signoff/dcmp.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-ci: ci_function ci_c1 place equiv_placed ci_early check_floorplan check_metrics check_scan check_reset
+ci: ci_function ci_c1 ci_d0 place equiv_placed ci_early check_floorplan check_metrics check_scan check_reset
 
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
@@ -607,13 +723,21 @@ ci_c1: c1_src
 	signoff run signoff/dcmp_c1.toml --only design,bench --out $(SIGNOFF_OUT)/ci_c1
 	$(MAKE) --no-print-directory c1_mutants
 
+# The bench under D0's patched copy, the mutants of its gate enables, and
+# the lockstep check of D0 against C1 with its fault
+ci_d0: d0_src c1_src
+	signoff run signoff/dcmp_d0.toml --only design,bench --out $(SIGNOFF_OUT)/ci_d0
+	$(MAKE) --no-print-directory d0_mutants
+	$(MAKE) --no-print-directory lockstep
+	$(MAKE) --no-print-directory lockstep_fault
+
 equiv_placed: $(PNR_DIR)/placed.def
 	$(MAKE) equiv EQ_NETLIST=$(PNR_DIR)/placed.v EQ_DIR=$(PNR_DIR)/eq
 
 ci_early: $(PNR_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/ci_early
 
-.PHONY: ci ci_function ci_c1 equiv_placed ci_early
+.PHONY: ci ci_function ci_c1 ci_d0 equiv_placed ci_early
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -621,18 +745,18 @@ ci_early: $(PNR_DIR)/placed.def
 
 SIGNOFF_B0_CONFIG := signoff/dcmp_b0.toml
 
-# The whole sign-off runs of A0, B0, each grade, C0 and C1, one after
+# The whole sign-off runs of A0, B0, each grade, C0, C1 and D0, one after
 # another, and the project's own checks of every routed layout. Every part
 # runs even when an earlier one fails, and the target fails if any did.
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0.v $(ECO_DIR)/b0_changes.txt \
-  $(foreach grade,$(GRADES),grade_$(grade)) c0 c1 c1_src
+  $(foreach grade,$(GRADES),grade_$(grade)) c0 c1 c1_src d0 d0_src
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	signoff run $(SIGNOFF_B0_CONFIG) --out $(SIGNOFF_OUT)/b0 || status=1; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/dcmp_$$grade.toml --out $(SIGNOFF_OUT)/g$$grade || status=1; \
 	done; \
-	for revision in c0 c1; do \
+	for revision in c0 c1 d0; do \
 	  signoff run signoff/dcmp_$$revision.toml --out $(SIGNOFF_OUT)/$$revision || status=1; \
 	done; \
 	for revision in a0 b0; do \
@@ -648,6 +772,7 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(ECO_DIR)/b0.gds $(ECO_DIR)/b0
 	  $(MAKE) --no-print-directory grade_checks GRADE=$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory spare_checks || status=1; \
+	$(MAKE) --no-print-directory d0_checks || status=1; \
 	exit $$status
 
 # The project's own checks of C0's and C1's routed layouts, which read the
@@ -687,3 +812,71 @@ grade_checks:
 	exit $$status
 
 .PHONY: grade_checks
+
+# ---------------------------------------------------------------------------
+# D0 lockstep
+# ---------------------------------------------------------------------------
+
+# C1's RTL and D0's RTL run side by side under the bench, on every run of
+# D0's design file, and every output port is compared on every cycle. The
+# fault target passes only when a D0 copy whose s_axis_tready is a cycle
+# late stops the comparison at that port.
+LOCKSTEP_DIR       := $(BUILD)/lockstep
+LOCKSTEP_REFERENCE ?= design_c1.json
+LOCKSTEP_DESIGN    ?= design_d0.json
+LOCKSTEP_SOURCES   ?= c1_src d0_src
+LOCKSTEP_FAULT     := tests/faults/d0_tready_late.patch
+LOCKSTEP_FILES     := tests/lockstep/lockstep.sh tests/lockstep/dcmp_lockstep.sv
+
+lockstep: $(LOCKSTEP_SOURCES) $(SIM_CELLS) $(LOCKSTEP_FILES)
+	@test -n "$(SIM_BENCH)" || { echo "lockstep: tools/tools.mk sets no SIM_BENCH" >&2; exit 1; }
+	@LOCKSTEP_SIM="$(SIM_BENCH)" bash tests/lockstep/lockstep.sh $(LOCKSTEP_REFERENCE) $(LOCKSTEP_DESIGN) \
+	  $(LOCKSTEP_DIR)/runs
+
+lockstep_fault: $(LOCKSTEP_SOURCES) $(SIM_CELLS) $(LOCKSTEP_FILES) $(LOCKSTEP_FAULT)
+	@test -n "$(SIM_BENCH)" || { echo "lockstep: tools/tools.mk sets no SIM_BENCH" >&2; exit 1; }
+	@LOCKSTEP_SIM="$(SIM_BENCH)" bash tests/lockstep/lockstep.sh $(LOCKSTEP_REFERENCE) $(LOCKSTEP_DESIGN) \
+	  $(LOCKSTEP_DIR)/fault $(LOCKSTEP_FAULT) s_axis_tready
+
+.PHONY: lockstep lockstep_fault
+
+# ---------------------------------------------------------------------------
+# D0 checks
+# ---------------------------------------------------------------------------
+
+# The project's own checks of a revision's placed and routed layouts, as a
+# grade's. The routed layout holds the spares that the clock tree stage
+# placed, so its checks read the spare list; the placed one has none yet.
+REVISION_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+revision_checks:
+	@test -n "$(REVISION)" || { echo "revision_checks: give REVISION" >&2; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory check_floorplan CHECK_LAYOUT=$(PNR_DIR)/placed.def || status=1; \
+	for check in check_metrics check_scan; do \
+	  $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(PNR_DIR)/placed.def CHECK_DIR=$(CHECK_DIR)/placed || status=1; \
+	done; \
+	for check in check_metrics check_scan check_clock check_clock_slew; do \
+	  $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_DIR=$(CHECK_DIR)/final \
+	    SPARE_LIST=$(PNR_DIR)/spares.txt || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check_reset DESIGN_FILES="$(REVISION_DESIGN_FILES)" CHECK_DIR=$(CHECK_DIR)/reset || status=1; \
+	exit $$status
+
+d0_checks: d0 d0_src
+	@$(MAKE) --no-print-directory REVISION=d0 revision_checks
+
+.PHONY: revision_checks d0_checks
+
+# ---------------------------------------------------------------------------
+# Enable duties
+# ---------------------------------------------------------------------------
+
+# The load enables of the gated register groups and each bank's enable_q,
+# counted by a probe in an RTL simulation of the workload run of a design
+# file (DESIGN_JSON), over the window of the power check
+gate_duty: $(SIM_CELLS)
+	@test -n "$(SIM_BENCH)" || { echo "gate_duty: tools/tools.mk sets no SIM_BENCH" >&2; exit 1; }
+	POWER_SIM="$(SIM_BENCH)" python3 tests/power/gate_duty.py $(DESIGN_JSON) $(BUILD)/gate_duty/$(basename $(DESIGN_JSON))
+
+.PHONY: gate_duty

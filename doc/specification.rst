@@ -1414,3 +1414,126 @@ C0 runs no timing repair and C1's stage none either, so sign-off's timer
 alone judges their hold. The flow's timer reads port paths kinder than
 sign-off (design review, finding G1). Their run figures stand in the
 integration notes.
+
+15. Power recovery in the D0 stepping
+=====================================
+
+15.1 Clock gates
+----------------
+
+D0 is the next all-layer stepping. It has C1's function and the footprint
+of release 1.1, and it adds clock gates to save power. Its RTL changes
+after the freeze because of the power check of B0 (run r27), which gives
+88.0 mW on the workload against a goal of 70 mW. Of that figure, 25.8 mW is
+taken on the eight SRAM clock pins, which the macro's view charges 1.345 pJ
+on every edge whether the bank is enabled or not, while each bank is
+enabled in about 31% of cycles. The same check finds 3,756 flip-flops on
+the free clock that change state in fewer than 5% of cycles, most of them
+storage that loads on a push.
+
+D0's RTL is the released RTL with ``eco/c1_rtl.patch`` and then
+``eco/d0_rtl.patch`` applied by make to a copy in ``build/d0/src``
+(``make d0_src``), as for C1 (section 14.4). The bench is C1's and has no
+patch of its own. ``design_d0.json`` names the copy. The gates change no
+cycle at any port, and the interface specification holds for D0 as it is
+given for C1.
+
+Every new gate is an ICG behind ``dcmp_clock_gate`` with its test enable on
+``scan_en``, as in section 6. A gated register is written on every edge of
+its gated clock and has no hold multiplexer. The gates are given in the
+table below. The duty is the share of cycles in which the enable is high in
+the workload run, counted on C1's RTL by the probe of ``tests/power`` over
+the power check's window of 7,425 cycles (run r27).
+
+=====================================  =====  ====================================  ==========  ==========  ===========
+Gate                                   Count  Enable                                Flip-flops  Flip-flops  Duty
+                                                                                    per gate    in all
+=====================================  =====  ====================================  ==========  ==========  ===========
+``g_bank[b].u_bank.u_ram_gate``        8      ``enable_q``                          SRAM clock  8 SRAM      30.6 to
+                                                                                    pin         clock pins  31.6%
+``u_ingress.g_queue_entry[e].u_gate``  4      ``consume & queue_push &``            314         1,256       0.9% each
+                                              ``(queue_write_q[1:0] == e)``
+``u_egress.g_fifo_entry[e].u_gate``    8      ``fifo_push &``                       148         1,184       0
+                                              ``(write_q[2:0] == e)``
+=====================================  =====  ====================================  ==========  ==========  ===========
+
+The 20 new gates bring the block to 40, and the flip-flops on gated clocks
+from 5,376 to 7,816 of 11,960. The ICG cells are named after their wrapper
+instance with ``.u_icg`` added (``g_bank[3].u_bank.u_ram_gate.u_icg``).
+The FIFO takes no beat on the workload, since every beat there goes
+straight to the output register, so its gates save the clock power of all
+1,184 flip-flops there.
+
+The SRAM gate takes ``enable_q``, the register that also drives the macro's
+``ce_in``, so the macro sees an edge exactly in the cycles in which it is
+accessed. The enable is launched a full cycle before the edge that it
+gates. The project's SRAM model does nothing on an edge with ``ce_in`` low
+and behaves alike with and without the gate. The kit's model drives its
+read data to X on such an edge and with the gate keeps the last word read
+instead. C1 and D0 pass every run of the bench with the kit's model, its
+write corrected to a whole word.
+
+A register group is gated only when its load enable is high in fewer than
+5% of the workload's cycles. The skid register ``skid_q`` (294 flip-flops,
+10.5%) and the dictionary register ``stage_data_q`` (256 flip-flops, 6.9%)
+fail that rule and stay on the free clock with their hold multiplexers.
+The limits, pointers and end flags of the queue stay there too, because
+they also load when a packet's owner entry closes. No enable is built from
+the scheduler's ``grant``, ``step_free`` or ``fire``, which are the
+bank-grant loop and the scheduler's worst endpoints, and the scheduler's
+and the dictionary manager's registers are not gated (design review,
+finding V5).
+
+15.2 Synthesis
+--------------
+
+D0 is synthesized with ``constraints/flow_d0.sdc``, which holds B0's
+targets from synthesis on and gives ``scan_en`` the whole period for setup,
+as the 1.3 GHz grade's constraints do. Each bank's gate stands at an early
+tap of the tree, where the port's budget of 300 ps left its test enable
+115 ps short in the flow's timing (run r28), while sign-off holds
+``scan_en`` constant in both modes. The synthesized netlists of C1 and D0
+are compared in the table below.
+
+============================  ============  ============
+Figure                        C1            D0
+============================  ============  ============
+Constraints                   A0's          D0's flow
+Cells                         48,674        44,810
+Registers                     11,960        11,960
+Clock gates                   20            40
+Cell area                     18,323 um2    17,993 um2
+============================  ============  ============
+
+15.3 Mutants of the gate enables
+--------------------------------
+
+``make d0_mutants`` runs every run of D0's bench against each mutant of
+``tests/faults/d0_*.patch``, each in its own copy of D0's sources. The
+mutants and their outcomes are given in the table below. D0's sign-off
+plants ``d0_ram_gate_early`` and ``d0_queue_entry_wrong``.
+
+===========================  ========================================  ==========================
+Mutant                       Bug                                       Outcome
+===========================  ========================================  ==========================
+``d0_ram_gate_early``        SRAM gate on the unregistered ``enable``  Killed by ``workload``
+``d0_ram_gate_write``        SRAM gate shut on writes                  Killed by ``workload``
+``d0_queue_entry_wrong``     Queue entry gate on the next entry        Killed by ``workload``
+``d0_queue_entry_open``      Queue entry gates held open               Killed by ``workload``
+``d0_queue_entry_stall``     Queue entry gate without ``consume``      Killed by ``workload``
+``d0_fifo_entry_alias``      FIFO entry gate on two pointer bits       Killed by ``reset``
+``d0_fifo_entry_dropped``    Last FIFO entry gate never enabled        Killed by ``reset``
+===========================  ========================================  ==========================
+
+15.4 Lockstep check
+-------------------
+
+The bench compares beats and events in order and does not tie them to
+cycles, so a gate that cost a cycle at a port could pass it. ``make
+lockstep`` therefore runs C1's RTL and D0's RTL side by side under the
+bench, on every run of the design file, with the same inputs, and compares
+every output port on every cycle from the first edge of reset. A bit that
+is X in one copy and known in the other is a difference. ``make
+lockstep_fault`` runs it on a copy of D0 whose ``s_axis_tready`` is a cycle
+late, and passes only when the comparison stops at that port. Both run in
+CI.

@@ -13,6 +13,18 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# A revision laid out from synthesis on places its spare clusters here, as
+# fixed cells, so that the tree, the repairs and the router work round them
+# and their tie nets are routed with the design.
+if {[info exists spares_before_cts] && $spares_before_cts} {
+  source [file dirname [info script]]/place_spares.tcl
+  place_spare_clusters $pnr_dir/spares.txt
+}
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ---------------------------------------------------------------------------
 
@@ -29,13 +41,25 @@ if {[llength $rams] != $bank_count} {
   error "cts: found [llength $rams] instances of $ram_master, expected $bank_count"
 }
 
+# A bank whose macro clock passes its own clock gate has the gate taken off
+# instead, and the gate later takes the place of the feed's driver.
 set clock_net [[$block findBTerm clk] getNet]
+set ram_gates [dict create]
 foreach ram $rams {
   set pin [$ram findITerm $ram_clock_pin]
-  if {[$pin getNet] ne $clock_net} {
-    error "cts: [$ram getName]/$ram_clock_pin is not on the clk port net"
+  set gate [ram_clock_gate $pin]
+  if {$gate ne "NULL" && [[$gate findITerm $gate_clock_pin] getNet] eq $clock_net} {
+    $gate setDoNotTouch 0
+    [$gate findITerm $gate_clock_pin] disconnect
+    dict set ram_gates [$ram getName] $gate
+  } elseif {[$pin getNet] eq $clock_net} {
+    $pin disconnect
+  } else {
+    error "cts: [$ram getName]/$ram_clock_pin is neither on the clk port net nor behind a clock gate on it"
   }
-  $pin disconnect
+}
+if {[dict size $ram_gates] > 0} {
+  puts "cts: [dict size $ram_gates] SRAM clocks pass a clock gate"
 }
 
 # ---------------------------------------------------------------------------
@@ -156,6 +180,19 @@ proc add_clock_cell {name master x y} {
   return $inst
 }
 
+proc move_clock_cell {inst x y} {
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [region_group_at [expr {$x + [[$inst getMaster] getWidth] / 2}] [expr {$y + $::row_height / 2}]]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 set core          [$block getCoreArea]
 set buffer_master [$db findMaster $ram_clock_buffer]
@@ -182,7 +219,19 @@ foreach ram $rams {
   set prefix [string range $name 0 [string last . $name]]
   set buffer   [add_clock_cell ${prefix}ram_clock_buffer $buffer_master $x $y]
   set repeater [add_clock_cell ${prefix}ram_clock_repeater $repeater_master $x $foot]
-  set driver   [add_clock_cell ${prefix}ram_clock_driver $driver_master $x $foot]
+  if {[dict exists $ram_gates $name]} {
+    set driver [dict get $ram_gates $name]
+    set gated_net [[$driver findITerm $gate_output_pin] getNet]
+    [$ram findITerm $ram_clock_pin] disconnect
+    [$driver findITerm $gate_output_pin] disconnect
+    if {[llength [$gated_net getITerms]] > 0 || [llength [$gated_net getBTerms]] > 0} {
+      error "cts: the gated clock net [$gated_net getName] of $name has other loads"
+    }
+    odb::dbNet_destroy $gated_net
+    move_clock_cell $driver $x $foot
+  } else {
+    set driver [add_clock_cell ${prefix}ram_clock_driver $driver_master $x $foot]
+  }
 
   set feed  [odb::dbNet_create $block ${prefix}ram_clock_feed]
   set relay [odb::dbNet_create $block ${prefix}ram_clock_relay]
@@ -190,7 +239,7 @@ foreach ram $rams {
   foreach clock_net [list $feed $relay $net] {
     $clock_net setSigType CLOCK
   }
-  [$driver findITerm Y] connect $feed
+  [$driver findITerm [clock_cell_output $driver]] connect $feed
   [$repeater findITerm A] connect $feed
   [$repeater findITerm Y] connect $relay
   [$buffer findITerm A] connect $relay
@@ -232,7 +281,7 @@ proc place_repeater {repeater driver_y buffer_x buffer_y} {
 
 # The driver is put beside the pin of the tap net nearest to the bank.
 proc try_tap {driver repeater buffer net master_name inputs} {
-  set input [$driver findITerm A]
+  set input [$driver findITerm [clock_cell_input $driver]]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
@@ -253,7 +302,7 @@ proc try_tap {driver repeater buffer net master_name inputs} {
   estimate_parasitics -placement
   set slack [worst_hold $inputs]
   set slew 0.0
-  foreach pin [list [$driver getName]/A [$repeater getName]/A [$buffer getName]/A [$buffer getName]/Y] {
+  foreach pin [list [$driver getName]/[clock_cell_input $driver] [$repeater getName]/A [$buffer getName]/A [$buffer getName]/Y] {
     set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
   }
   puts [format "cts: %s tap %s %s hold %.1f ps, slew %.1f ps" \
@@ -285,9 +334,13 @@ foreach ram $rams {
   }
 
   set driver [dict get $ram_drivers $name]
+  set driver_masters $ram_clock_drivers
+  if {[dict exists $ram_gates $name]} {
+    set driver_masters $ram_clock_gates
+  }
   set best {}
   foreach candidate $candidates {
-    foreach master_name $ram_clock_drivers {
+    foreach master_name $driver_masters {
       lassign [try_tap $driver [dict get $ram_repeaters $name] [dict get $ram_buffers $name] $candidate $master_name $inputs] slack slew
       if {$slew <= $ram_tap_max_slew && ([llength $best] == 0 || $slack > [lindex $best 0])} {
         set best [list $slack $candidate $master_name]
@@ -314,7 +367,7 @@ foreach ram $rams {
   }
   foreach inst [list $driver [dict get $ram_repeaters $name] [dict get $ram_buffers $name]] {
     set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    set_dont_touch [get_nets [[[$inst findITerm [clock_cell_output $inst]] getNet] getName]]
   }
 }
 
@@ -326,11 +379,13 @@ report_ram_clocks $pnr_dir/reports/cts_ram_clock_sized.rpt
 
 restore_ram_hold_uncertainty
 estimate_parasitics -placement
+refresh_port_reference
 
 repair_design
 detailed_placement
 
 estimate_parasitics -placement
+refresh_port_reference
 repair_setup
 detailed_placement
 
@@ -338,6 +393,7 @@ detailed_placement
 # uncertainty. A second pass for the SRAMs alone at zero margin also padded
 # every narrow end of the block (2,250 of them, 1,453 buffers).
 estimate_parasitics -placement
+refresh_port_reference
 raise_ram_hold_uncertainty
 repair_hold $hold_margin
 restore_ram_hold_uncertainty
@@ -354,6 +410,7 @@ check_supply_pins cts
 check_port_buffers cts
 
 estimate_parasitics -placement
+refresh_port_reference
 raise_ram_hold_uncertainty
 report_ram_clocks $pnr_dir/reports/cts_ram_clock.rpt
 restore_ram_hold_uncertainty

@@ -41,6 +41,7 @@ write_verilog -remove_cells $filler_cells $pnr_dir/final.v
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+refresh_port_reference
 raise_ram_hold_uncertainty
 report_ram_clocks $pnr_dir/reports/finish_ram_clock.rpt
 restore_ram_hold_uncertainty

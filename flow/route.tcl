@@ -54,6 +54,7 @@ puts "route: first global route has $edges edges over the adjusted capacity, $sh
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+refresh_port_reference
 repair_design -slew_margin $slew_margin
 repair_setup
 raise_ram_hold_uncertainty
@@ -68,6 +69,7 @@ check_placement -verbose
 global_route -congestion_report_file $congestion_report -verbose
 lassign [congestion_figures $congestion_report] edges short
 estimate_parasitics -global_routing
+refresh_port_reference
 report_stage global_route [list overflow_edges $edges short_edges $short]
 if {$short > 0} {
   write_db $pnr_dir/route_failed.odb
@@ -118,6 +120,7 @@ set antenna_count [check_antennas -report_file $pnr_dir/reports/route_antenna.rp
 puts "route: $antenna_count antenna violations"
 
 estimate_parasitics -global_routing
+refresh_port_reference
 raise_ram_hold_uncertainty
 report_ram_clocks $pnr_dir/reports/route_ram_clock.rpt
 restore_ram_hold_uncertainty

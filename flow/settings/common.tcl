@@ -141,6 +141,23 @@ proc read_constraints {sdc_file} {
   }
 }
 
+# The ports' budgets are set against the register nearest the mean clock
+# arrival, which the constraints pick when they are read. Every stage reads
+# them before any parasitics, so after the tree the pick comes from
+# wire-free arrivals, while sign-off picks with its extracted wires. A
+# revision may set port_reference_with_parasitics to have the constraints
+# read again each time parasitics are estimated or extracted, so that the
+# pick sees the wires. A0 and the grade keep the pick as released.
+proc refresh_port_reference {} {
+  if {![info exists ::port_reference_with_parasitics] || !$::port_reference_with_parasitics} {
+    return
+  }
+  tee -variable sdc_log [list read_sdc $::env(SDC_FLOW)]
+  if {[regexp -nocase {warning} $sdc_log]} {
+    error "[file tail $::env(SDC_FLOW)] did not read cleanly again"
+  }
+}
+
 # A grade may size for setup under a looser transition limit than its
 # constraints' (sizing_max_transition, in ps): the placer's timing-driven
 # sizing and setup repair then choose cells for speed and area, and the
@@ -366,7 +383,8 @@ proc slack_figures {corner delay} {
 }
 
 # Clock arrival at the flip-flops and clock gates, SRAMs aside, late at SS
-# and early at FF. Before the tree every arrival is ideal.
+# and early at FF. Before the tree every arrival is ideal. A spare flop's
+# clock is tied, so it has no arrival and is left out.
 proc register_clock_figures {} {
   set late {}
   set early {}
@@ -374,8 +392,13 @@ proc register_clock_figures {} {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $::ram_master} {
       continue
     }
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
+    set late_arrival [get_property $pin arrival_max_rise]
+    set early_arrival [get_property $pin arrival_min_rise]
+    if {[catch {expr {abs($late_arrival) < 1e9 && abs($early_arrival) < 1e9}} finite] || !$finite} {
+      continue
+    }
+    lappend late $late_arrival
+    lappend early $early_arrival
   }
   set late [lsort -real $late]
   set early [lsort -real $early]
@@ -506,6 +529,38 @@ proc mean_arrival {pins property} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# A clock gate has the kit's ICG pins. A bank's macro clock may pass one.
+set gate_clock_pin        CLK
+set gate_output_pin       GCLK
+
+proc is_clock_gate {inst} {
+  expr {[$inst findITerm $::gate_clock_pin] ne "NULL" && [$inst findITerm $::gate_output_pin] ne "NULL"}
+}
+
+proc clock_cell_input {inst} {
+  expr {[is_clock_gate $inst] ? $::gate_clock_pin : "A"}
+}
+
+proc clock_cell_output {inst} {
+  expr {[is_clock_gate $inst] ? $::gate_output_pin : "Y"}
+}
+
+# The clock gate that drives a pin's net, or NULL
+proc ram_clock_gate {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [is_clock_gate $inst] &&
+        [[$iterm getMTerm] getName] eq $::gate_output_pin} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 # The tap on the tree is the first net up from the SRAM clock pin that is
 # not one of the bank's own clock nets.
 proc ram_clock_tap {ram} {
@@ -513,7 +568,8 @@ proc ram_clock_tap {ram} {
   while {[string match *ram_clock* [$net getName]]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set net [[[$iterm getInst] findITerm A] getNet]
+        set inst [$iterm getInst]
+        set net [[$inst findITerm [clock_cell_input $inst]] getNet]
         break
       }
     }
@@ -551,26 +607,30 @@ proc save_stage {name} {
 }
 
 # ---------------------------------------------------------------------------
-# Grades
+# Grades and revisions
 # ---------------------------------------------------------------------------
 
 # A grade of the block (make GRADE=...) keeps its changed settings in a
-# folder of its own, grade_<name>, read after the stage's own settings:
-# its common.tcl first, then the stage's file. A0 sets no grade.
+# folder of its own, grade_<name>, and a revision laid out from synthesis
+# on (make REVISION=...) in revision_<name>. Each is read after the stage's
+# own settings: its common.tcl first, then the stage's file. A0 sets
+# neither.
 set grade_settings_dir [file dirname [info script]]
 
 proc grade_settings {stage} {
-  if {![info exists ::env(FLOW_GRADE)] || $::env(FLOW_GRADE) eq ""} {
-    return
-  }
-  set folder [file join $::grade_settings_dir grade_$::env(FLOW_GRADE)]
-  if {![file isdirectory $folder]} {
-    error "grade $::env(FLOW_GRADE) has no settings folder [file tail $folder]"
-  }
-  foreach name [list common $stage] {
-    set file [file join $folder $name.tcl]
-    if {[file exists $file]} {
-      uplevel #0 [list source $file]
+  foreach {variable prefix} {FLOW_GRADE grade_ FLOW_REVISION revision_} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+      continue
+    }
+    set folder [file join $::grade_settings_dir $prefix$::env($variable)]
+    if {![file isdirectory $folder]} {
+      error "$::env($variable) has no settings folder [file tail $folder]"
+    }
+    foreach name [list common $stage] {
+      set file [file join $folder $name.tcl]
+      if {[file exists $file]} {
+        uplevel #0 [list source $file]
+      }
     }
   }
 }
