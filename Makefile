@@ -606,6 +606,14 @@ spare_pictures: $(C0_DIR)/c0.def $(C0_DIR)/c0_spares.txt $(C1_DIR)/c1.def flow/m
 
 .PHONY: spare_pictures
 
+# Picture of D0's routed layout with its spares marked
+d0_picture: $(BUILD)/d0/flow/final.def $(BUILD)/d0/flow/spares.txt flow/mark_picture.py
+	@test -n "$(PYTHON_EXE)" || { echo "d0_picture: PYTHON_EXE is not set" >&2; exit 1; }
+	$(PYTHON_EXE) flow/mark_picture.py $(BUILD)/d0/flow/final.def doc/images/dcmp_d0_routed.png \
+	  --spares $(BUILD)/d0/flow/spares.txt
+
+.PHONY: d0_picture
+
 clean_pnr:
 	rm -rf $(PNR_DIR)
 
@@ -674,6 +682,41 @@ check_clock_slew: $(CHECK_LAYOUT)
 	  grep -q '^PASS  clock_slew_' $$log || status=1; \
 	done; \
 	exit $$status
+
+# Read, write and hold timing of each SRAM bank on a routed layout, one
+# corner a session, under the B0 constraints, to which D0 is also built.
+# The parasitics come from the extraction above. Its SPEF is kept with the
+# layout's hash and reused while the layout stays the same, and RAM_SPEF
+# can name another SPEF of the same layout, with % standing for SS or FF.
+RAM_CORNERS ?= ss ff
+RAM_SDC     ?= constraints/func_b0.sdc
+RAM_SPEF    ?=
+
+ram_timing: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/ram_timing
+	@spef='$(RAM_SPEF)'; \
+	if [ -z "$$spef" ]; then \
+	  spef=$(CHECK_DIR)/ram_timing/extracted.spef; \
+	  hash=$$(sha256sum < $(CHECK_LAYOUT)); \
+	  if [ ! -f $$spef ] || [ "$$hash" != "$$(cat $$spef.sha256 2>/dev/null)" ]; then \
+	    rm -f $$spef.sha256; \
+	    CLOCK_LAYOUT=$(CHECK_LAYOUT) CLOCK_SPEF=$$spef openroad -no_splash -exit scripts/extract.tcl \
+	      > $(CHECK_DIR)/ram_timing/extract.log 2>&1 || { tail -n 20 $(CHECK_DIR)/ram_timing/extract.log; exit 1; }; \
+	    echo "$$hash" > $$spef.sha256; \
+	  fi; \
+	fi; \
+	status=0; \
+	for corner in $(RAM_CORNERS); do \
+	  log=$(CHECK_DIR)/ram_timing/$$corner.log; \
+	  RAM_LAYOUT=$(CHECK_LAYOUT) RAM_CORNER=$$corner RAM_SPEF=$$spef RAM_SDC=$(abspath $(RAM_SDC)) \
+	    $(PNR_BATCH) scripts/ram_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $$log; \
+	  grep -Eq '^(PASS|FAIL)  ram_timing_' $$log || tail -n 20 $$log; \
+	  grep -q '^PASS  ram_timing_' $$log || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: ram_timing
 
 # Share of the signal wiring and standard-cell area of a routed layout that
 # the DRC windows of the sign-off runs in DRC_RUNS hold. The layout is taken
@@ -856,7 +899,7 @@ revision_checks:
 	for check in check_metrics check_scan; do \
 	  $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(PNR_DIR)/placed.def CHECK_DIR=$(CHECK_DIR)/placed || status=1; \
 	done; \
-	for check in check_metrics check_scan check_clock check_clock_slew; do \
+	for check in check_metrics check_scan check_clock check_clock_slew ram_timing; do \
 	  $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_DIR=$(CHECK_DIR)/final \
 	    SPARE_LIST=$(PNR_DIR)/spares.txt || status=1; \
 	done; \

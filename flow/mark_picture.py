@@ -34,7 +34,7 @@ def read_names(path, column):
 def spare_boxes(def_path, names):
     wanted = set(names)
     boxes = []
-    pattern = re.compile(r"^\s*- (\S+) (\S+) .*PLACED \( (-?\d+) (-?\d+) \)")
+    pattern = re.compile(r"^\s*- (\S+) (\S+) .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
     with open(def_path) as handle:
         for line in handle:
             match = pattern.match(line)

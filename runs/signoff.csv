@@ -74,3 +74,18 @@ dcmp_c1,setup_slack_ns,0.037195
 dcmp_c1,synth_cells,48666
 dcmp_c1,timed_endpoints,50422
 dcmp_c1,wire_length_um,932794
+dcmp_d0,bench_beats_per_kcycle,912
+dcmp_d0,bench_first_beat_cycles,8
+dcmp_d0,cell_area_um2,9419.8
+dcmp_d0,core_area_um2,37498.4
+dcmp_d0,die_area_um2,39235.8
+dcmp_d0,excepted_endpoints,8
+dcmp_d0,exceptions,4
+dcmp_d0,hold_slack_ns,0.004285
+dcmp_d0,max_delays_ns,10.833
+dcmp_d0,period_ns,0.833
+dcmp_d0,power_mw,65.4297
+dcmp_d0,setup_slack_ns,0.019422
+dcmp_d0,synth_cells,44802
+dcmp_d0,timed_endpoints,50462
+dcmp_d0,wire_length_um,918126
