@@ -379,7 +379,74 @@ scratch session only, where the flow read +9.43 ps against sign-off's
 +9.37 ps in hold, and +18.76 ps against +19.46 ps in setup on the worst
 input path.
 
-6. Status
+6. Review of release 1.4: power recovery in a D0 stepping
+=========================================================
+
+The plan for D0, a clock-gated stepping with C1's function on release
+1.1's footprint, was reviewed against the requirements, the repository at
+release 1.3 and sign-off's power figures of B0. Its five findings, all
+fixed in the plan, are listed in the table below with the test or run
+that covers each.
+
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| ID  | Severity | Failing case                     | Fix                               | Covered by                     |
++=====+==========+==================================+===================================+================================+
+| V1  | High     | B0's SRAM feeds are at their     | The bank's gate takes the place   | D0's clock tree stage: every   |
+|     |          | edge: bank 7 has 9.2 ps of hold  | of its feed's driver, sized from  | bank reached 25 ps by the      |
+|     |          | by the clock alone on the        | the kit's ICGs for the feed's     | clock alone (25.8 to 74.1 ps,  |
+|     |          | earliest tap within 62 ps of     | load, and the taps are chosen     | against B0's 9.2 to 45.7 ps),  |
+|     |          | slew. A gate added at the tap    | again with the gate in the feed.  | so no bank needed a root stage |
+|     |          | end, moving the tap earlier by   | The clock tree stage finds the    | and all eight are gated.       |
+|     |          | its delay, takes bank 7 to about | gate behind the SRAM clock pin.   | ``make ram_timing``: read path |
+|     |          | -6.5 ps and doubles its input    | An earlier root stage, or an      | at SS +222.4 ps at worst,      |
+|     |          | padding, and the released feed   | ungated bank, is kept for a bank  | against B0's +215.8 ps (run    |
+|     |          | code stops when the SRAM clock   | that still misses.                | r28).                          |
+|     |          | pin is not on the port's net.    |                                   |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| V2  | Medium   | Gating the four groups takes out | The utilization is measured from  | ``make d0_checks`` and the     |
+|     |          | about 360 um2 of hold gates for  | the first placed run and a figure | sign-off's placement check.    |
+|     |          | about 15 um2 of gates, about     | under the band stands in          | With two groups gated (V5),    |
+|     |          | 55.45% from C1's 56.37%, under   | ``signoff/pending`` with its      | the first build routed at      |
+|     |          | the 55.5% floor on release 1.1's | cause and the die that 56% would  | 55.06% and the signed-off one  |
+|     |          | die.                             | give. Nothing is padded.          | at 55.53% (run r28), in the    |
+|     |          |                                  |                                   | band, so nothing stands in     |
+|     |          |                                  |                                   | ``signoff/pending``.           |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| V3  | Medium   | The bench compares beats and     | A lockstep run of C1's RTL and    | ``make lockstep``, 12 of 12    |
+|     |          | events in order, not by cycle,   | D0's RTL on the same stimulus     | runs with no difference, and   |
+|     |          | so a gate that costs one more    | compares every output port on     | ``make lockstep_fault``,       |
+|     |          | ``s_axis_tready``-low cycle      | every cycle. The locked bench     | stopped at ``s_axis_tready``   |
+|     |          | passes it. Equivalence compares  | stays as it is.                   | on cycle 11, both in CI. The   |
+|     |          | D0's netlist with D0's RTL, not  |                                   | equivalence checker did not    |
+|     |          | with C1.                         |                                   | prove D0's RTL equal to C1's   |
+|     |          |                                  |                                   | (undecided), so the lockstep   |
+|     |          |                                  |                                   | run stands alone (run r28).    |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| V4  | Medium   | The plan counted up to 0.5 mW    | The threshold-voltage change is   | Leakage of D0 beside C1's in   |
+|     |          | from SLVT to LVT swaps, but 1.0  | dropped and the power table       | run r28: 1.14 against 1.19 mW. |
+|     |          | of the 1.2 mW of leakage is the  | corrected.                        |                                |
+|     |          | macros' own and the SLVT cells   |                                   |                                |
+|     |          | leak under 0.1 mW, while a swap  |                                   |                                |
+|     |          | would reopen setup and B0's      |                                   |                                |
+|     |          | 109.0 ps transition.             |                                   |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| V5  | Medium   | The plan gated scheduler and     | Candidates are chosen by enable   | Duties of run r27: queue       |
+|     |          | dictionary state whose enables   | duty under 5% on the workload,    | entries 0.9%, FIFO entries 0,  |
+|     |          | are the bank-grant loop and the  | and no enable is built from       | skid 10.5% and staging 6.9%,   |
+|     |          | scheduler's worst endpoints,     | ``grant``, ``step_free`` or       | so only the queue and FIFO are |
+|     |          | where an ICG's enable needs 41   | ``fire``. The scheduler's and     | gated. D0's routed timing:     |
+|     |          | to 55 ps of setup at SS.         | dictionary's registers stay as    | worst setup at SS on           |
+|     |          |                                  | they are.                         | ``s_axis_tvalid`` into         |
+|     |          |                                  |                                   | ``skid_q``, no gate enable     |
+|     |          |                                  |                                   | among the worst paths, every   |
+|     |          |                                  |                                   | gate enable's duty in run r28. |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+
+The estimate was corrected too: the four storage groups were worth about
+3.6 mW. With the SRAM, queue and FIFO gates alone, D0 draws 65.4 mW on the
+workload against C1's 88.0 mW (run r28).
+
+7. Status
 =========
 
 Every bench run named in sections 1 and 2 passes on the RTL of 0d2e560 with the bench of
@@ -397,4 +464,7 @@ still carries hold padding ahead of ``skid_q[50]``. The placement seeds
 of the grade spread wider than the aim of about 30 ps, seed 3 lying 46 ps
 below seed 1 (run r17). G1 stays open in the grade's flow, which keeps
 its -6 ps margin. U1 to U5 are covered by the checks of section 5 and by
-the sign-off of C0 (run r23) and of C1 (run r24).
+the sign-off of C0 (run r23) and of C1 (run r24). V1 to V5 are covered by
+D0's checks, its lockstep check and its sign-off (run r28), and G1 is
+fixed at its cause in D0's flow, whose finishing timer read the worst
+port hold +5.1 ps against sign-off's +4.3 ps.

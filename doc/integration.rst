@@ -18,7 +18,8 @@ database, with RTL, ports, pins, outline, macros, power grid and clock tree
 unchanged. Release 1.2 adds a 1.3 GHz grade of the same footprint
 (section 5). Release 1.3 adds C0, which is B0 with spare cells, and C1, a
 change of C0's metal alone that gives ``CLOSE_OK`` the slot of the closed
-stream (section 6).
+stream (section 6). Release 1.4 adds D0, an all-layer stepping with C1's
+function, clock gates that save power, and A0's footprint (section 7).
 
 Release 1.0 had a die of 249.912 x 159.840 um. Release 1.1 keeps every
 pin on the edge, layer and track that it had in release 1.0 (the pin plan
@@ -27,9 +28,9 @@ corner along its edge), so only the north and east edges move, by 2.16 and
 1.08 um. The east pins keep their heights and move with the east edge.
 
 ``make views`` writes A0's views into ``build/views/a0`` from the finished
-database, and B0's into ``build/views/b0`` from the ECO database. C0's
-and C1's go into ``build/views/c0`` and ``build/views/c1``, each from its
-own database. Each folder holds the files listed in the table below, under
+database, and B0's into ``build/views/b0`` from the ECO database. C0's,
+C1's and D0's go into ``build/views/c0``, ``build/views/c1`` and
+``build/views/d0``, each from its own database. Each folder holds the files listed in the table below, under
 the same names.
 
 =======================  ===================================================
@@ -50,7 +51,7 @@ B0's abstract is written too, and ``make views`` fails unless it equals
 A0's, together with the die area and the 477 pins of the two DEFs. A top
 can therefore take either revision without a floorplan change. Only the
 netlist, layout, parasitics, timing models and constraints differ. The
-abstracts, die areas and pins of the grade, C0 and C1 are compared with
+abstracts, die areas and pins of the grade, C0, C1 and D0 are compared with
 A0's in the same way.
 
 The GDS, DEF and netlist are copies of each revision's layout outputs. The
@@ -59,7 +60,7 @@ platform's rules, the extraction that the block's transition checks were
 run with and that agreed with sign-off's to 0.1 ps. The kit has one set of
 RC rules, so the one SPEF serves the SS, FF and TT corners. Each timing model is written in a session with
 only its own corner's libraries loaded, from the revision's functional
-constraints (A0 ``func.sdc``, B0, C0 and C1 ``func_b0.sdc``) read without
+constraints (A0 ``func.sdc``, B0, C0, C1 and D0 ``func_b0.sdc``) read without
 the input driver, since a model would count the driver into every arc and a session
 with both corners gives the fast model the slow clock-to-output delays. In
 the A0 views of run r13, the clock-to-output arc of ``m_axis_tvalid`` at
@@ -263,7 +264,55 @@ The setup, hold, transition, IR drop and power figures of C0 and C1 stand
 in the README's table of release 1.3, from the sign-off of C0 (run r23)
 and of C1 (run r24).
 
-7. Limits of the figures
+7. The D0 stepping
+==================
+
+D0 (``dcmp_d0``) is the next all-layer stepping. It has C1's function, so
+``CLOSE_OK`` carries the closed stream's slot as in C1, and no port, event,
+field or cycle at the ports differs from C1's (interface specification,
+section 6). It is laid out anew from its own netlist, to B0's constraints
+and limits, on A0's footprint: its LEF abstract, die area, 477 pins and pin
+order equal A0's, and ``make views`` writes its views into
+``build/views/d0`` from ``func_b0.sdc`` and ``shift_b0.sdc`` and fails
+unless they do.
+
+D0 adds 20 clock gates, ICGs with their test enable on ``scan_en``, so
+that 40 gates clock 7,816 of the 11,960 flip-flops and the eight SRAM
+clocks (specification, section 15). Each SRAM's clock pin is gated by the
+bank's ``enable_q``, the register that drives its ``ce_in``, so the macro
+sees a clock edge only in the cycles in which it is accessed. In shift mode
+every gate is open. A top that models the SRAM with a view of its own must
+accept a macro clock that stops while ``ce_in`` is low.
+
+On the workload D0 draws 65.4 mW at TT against C1's 88.0 mW (runs r27 and
+r28). Of the saving, 17.8 mW is the clock pins of the eight macros, which
+the kit's SRAM view charges 1.345 pJ on every edge, enabled or not. A
+compiled SRAM's view conditions most of its clock energy on the enable,
+so on a real memory the gate would save mainly the clock feed, its buffers
+and the pin's load, and D0's figure would lie nearer C1's. Both figures
+count the specification's 4 mW for each macro.
+
+D0 carries C0's spare plan, 420 spares in 30 clusters, placed as fixed
+cells before the clock tree and routed with the design. Its spare list
+``eco/d0_spares.txt`` has the columns of C0's list, and the D0 build
+writes it again as ``build/d0/flow/spares.txt``, which D0's sign-off
+compares. A later metal change on D0 takes its spares as section 6 gives
+for C0.
+
+The figures of D0 beside B0's and C1's are given in the table below.
+
+=============================  ============  ============  ============
+Figure                         B0 (r14)      C1 (r24)      D0 (r28)
+=============================  ============  ============  ============
+Setup at SS                    +37.2 ps      +37.2 ps      +19.4 ps
+Hold at FF                     +1.3 ps       +1.3 ps       +4.3 ps
+Port skew at SS                13.6 ps       13.6 ps       14.5 ps
+Clock latency at SS            --            --            364.2 ps
+Power on the workload, TT      88.0 mW       88.0 mW       65.4 mW
+Utilization, routed            56.24%        56.37%        55.53%
+=============================  ============  ============  ============
+
+8. Limits of the figures
 ========================
 
 Paths that touch the SRAM are estimates, because the macro has a typical

@@ -1537,3 +1537,42 @@ is X in one copy and known in the other is a difference. ``make
 lockstep_fault`` runs it on a copy of D0 whose ``s_axis_tready`` is a cycle
 late, and passes only when the comparison stops at that port. Both run in
 CI.
+
+15.5 Layout
+-----------
+
+D0 is laid out from synthesis on by the flow's ``d0`` revision (``make
+d0``, or ``make REVISION=d0`` for one stage), in ``build/d0``, with its
+settings in ``flow/settings/revision_d0`` read after each stage's own.
+Die, core, pin plan, bank band, channels and write-buffer strip are those
+of release 1.1, the core taken as figures (244.512 x 153.360 um). The
+constraints hold B0's final targets from synthesis on: 833 ps at SS, 10 ps
+of hold uncertainty, 110 ps on data and 80 ps on clock nets, and the ports'
+300 and 420 ps budgets. Sizing, hold padding and transition mending follow
+the 1.3 GHz grade's settings (section 13.5).
+
+Each bank's gate takes the place of its SRAM clock feed's driver. The
+clock tree stage finds the gate behind the macro's clock pin, takes it
+off the tree, and after the tree hangs it at the tap that gives the bank's
+input registers 25 ps of hold at FF by the clock alone, sized from the
+kit's ICGs with the feed within 62 ps of slew. Every bank reached the
+target, between 25.8 and 74.1 ps, so no bank needs an earlier root stage
+and every bank is gated (run r28).
+
+C0's spare plan (section 14.2) is placed by ``flow/place_spares.tcl`` in
+the clock tree stage, ahead of the tree, as fixed cells on free sites near
+the cluster points, with no other cell moved. The tie nets are routed with
+the design, and the stage writes the spare list that
+``eco/d0_spares.txt`` holds.
+
+The ports' budgets are set against the register nearest the mean clock
+arrival. D0's stages read the constraints again each time they estimate
+or extract parasitics, so that the register is picked with the wires, as
+sign-off picks it, and the grade's -6 ps input hold margin is not taken
+(design review, finding G1). The route stage mends the transitions of the
+routed database against sign-off's extraction, as the grade's does, and
+D0 closed without a further ECO stage.
+
+The routed utilization is 55.53%, inside the band of 55.5 to 56.5%. The
+hold multiplexers of the 2,440 gated flip-flops are gone, and the
+floorplan check grows the placed cell area by D0's own 4.70% (run r28).

@@ -41,6 +41,7 @@ r24  C1 sign-off         +37.2       0        +1.3 (FF)  0         0    9,734   
 r25  Release, all five   +19.5       0        +1.3 (FF)  0         0    9,734   ``r25_release.rst``
 r26  Views, C0 and C1    +37.2       0        +1.3 (FF)  0         0    9,734   ``r26_views.rst``
 r27  Power, B0 and C1    --          --       --         --        --   --      ``r27_power_baseline.rst``
+r28  D0 whole sign-off   +19.4       0        +4.3 (FF)  0         0    9,420   ``r28_d0_signoff.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ============================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
