@@ -519,6 +519,43 @@ package dcmp_stim_pkg;
       return plan(stream, count, 0, 1);
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Single beats of a directed packet
+    // ------------------------------------------------------------------------
+
+    // SEQ beat with the record in place 0 and the other places invalid
+    function void record_beat(dcmp_record item, int tid, bit last = 0);
+      dcmp_record group[$];
+      in_beat_t beat;
+
+      group.push_back(item);
+      beat = seq_beat(group, 0, tid);
+      beat.last = last;
+      beats.push_back(beat);
+    endfunction
+
+    // LIT beat with its bytes in lanes 0 up
+    function void literal_beat(bit [7:0] bytes[$], int tid, bit last = 0);
+      bit [255:0] data = draw.wide();
+      bit [31:0] keep = '0;
+
+      foreach (bytes[lane]) begin
+        data[8 * lane +: 8] = bytes[lane];
+        keep[lane] = 1;
+      end
+      add_beat(KIND_LIT, data, keep, last, tid);
+    endfunction
+
+    // LIT beat of bytes that no record takes, kept out of the plaintext
+    function void spare_literals(int count, int tid, bit last = 0);
+      bit [7:0] bytes[$];
+
+      repeat (count) begin
+        bytes.push_back(8'(draw.next()));
+      end
+      literal_beat(bytes, tid, last);
+    endfunction
+
     function in_beat_t take();
       return beats.pop_front();
     endfunction

@@ -163,6 +163,10 @@ module dcmp_tb;
   int          gate_stream = 0;
   int          gate_target = 0;
 
+  // Egress beats and model events before a directed case
+  int          case_beats = 0;
+  int          case_codes = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -641,6 +645,68 @@ module dcmp_tb;
     send();
   endtask
 
+  // Stream 0 at byte 0 of a fresh 4 KB dictionary in slot 0, with the
+  // engine idle and the case counters taken
+  task automatic restart_stream();
+    for (int stream = 0; stream < MAX_STREAMS; stream++) begin
+      if (stim.stream_open[stream] && (stream == 0 || stim.stream_slot[stream] == 0)) begin
+        void'(stim.close(stream));
+      end
+    end
+    void'(stim.load(0, DICT_BYTES, 0));
+    void'(stim.open(0, 0));
+    send();
+    wait_idle();
+
+    // Beats back to back and the egress always ready
+    ready_mode = 0;
+    gap_percent = 0;
+    stim.scattered_keep_percent = 0;
+    stim.cut_mode = 0;
+    case_beats = beats_seen;
+    case_codes = model_codes.size();
+  endtask
+
+  // Packet of stream 0 that must run after a fault
+  function automatic void follow_up();
+    dcmp_record records[$];
+
+    records.push_back(stim.plan(0, 16, 16, 16));
+    stim.packet(0, records, 4);
+  endfunction
+
+  // CFG or DICT beats inside a data packet of stream 0
+  function automatic void stray_beats(bit [1:0] kind, int count, bit last = 0);
+    for (int index = 0; index < count; index++) begin
+      bit closing = last && index == count - 1;
+      if (kind == KIND_CFG) begin
+        stim.cfg_beat(4'(stim.draw.range(0, 15)), stim.draw.range(0, 3), stim.draw.range(0, 8191), 0, closing);
+      end else begin
+        stim.dict_beat(0, closing);
+      end
+    end
+  endfunction
+
+  // The model must give the beats and events that a case was written for
+  function automatic void check_outcome(string name, int beats, bit [3:0] codes[$]);
+    int given = model_codes.size() - case_codes;
+
+    if (beats_seen - case_beats != beats) begin
+      fail($sformatf("%s: %0d egress beats where %0d were written", name, beats_seen - case_beats, beats));
+    end
+    if (given != codes.size()) begin
+      fail($sformatf("%s: model gave %0d events where %0d were written", name, given, codes.size()));
+      return;
+    end
+    foreach (codes[index]) begin
+      if (model_codes[case_codes + index] != codes[index]) begin
+        fail($sformatf("%s: model event %0d is %s where %s was written", name, index,
+                       event_name(model_codes[case_codes + index]), event_name(codes[index])));
+        return;
+      end
+    end
+  endfunction
+
   task automatic do_reset(int hold);
     reset_request = hold;
     while (!in_reset) begin
@@ -1070,6 +1136,14 @@ module dcmp_tb;
     send();
     wait_idle();
     check_codes(codes);
+
+    // Stray beats inside a data packet, each case followed by a packet that
+    // must run
+    stray_between_records(KIND_CFG, 3);
+    stray_between_records(KIND_DICT, 3);
+    stray_between_records(KIND_CFG, 8);
+    stray_at_end(KIND_CFG);
+    stray_before_literals(KIND_DICT);
   endtask
 
   // CLOSE and LOAD right behind long dictionary copies, and OPEN of the same ID
@@ -1443,6 +1517,14 @@ module dcmp_tb;
       send();
       wait_idle();
     end
+
+    // Literal beats after a short record and excess literal beats, each
+    // followed by a packet that must run
+    short_then_literals();
+    excess_behind_record(5, 4);
+    excess_behind_record(9, 32);
+    excess_ahead(5, 0);
+    excess_ahead(5, 1);
   endtask
 
   // Packets ending at every alignment, with each way of marking the end
@@ -1741,6 +1823,118 @@ module dcmp_tb;
     end
     ready_mode = 0;
     wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Ingress faults in a packet
+  // ==========================================================================
+
+  // Literal beats behind a short record, discarded with the rest of the packet
+  task automatic short_then_literals();
+    bit [3:0] codes[$] = '{EVT_LIT_SHORT};
+    dcmp_record fault;
+    dcmp_record dropped = new();
+
+    restart_stream();
+    fault = stim.plan_short(0, 40, 30);
+    fault.matlen = 20;
+    fault.offset = 3000;
+    dropped.litlen = 224;
+    dropped.matlen = 20;
+    dropped.offset = 5;
+    stim.record_beat(fault, 0);
+    stim.literal_beat(fault.literals, 0);
+    stim.record_beat(dropped, 0);
+    for (int beat = 0; beat < 7; beat++) begin
+      stim.spare_literals(32, 0, beat == 6);
+    end
+    follow_up();
+    send();
+    wait_idle();
+    check_outcome("literal beats behind a short record", 5, codes);
+  endtask
+
+  // Literal beats that no record takes, behind the packet's only record
+  task automatic excess_behind_record(int count, int size);
+    bit [3:0] codes[$] = '{EVT_LIT_EXCESS};
+    dcmp_record item;
+
+    restart_stream();
+    item = stim.plan(0, 10, 20, 3000);
+    stim.record_beat(item, 0);
+    stim.literal_beat(item.literals, 0);
+    for (int beat = 0; beat < count; beat++) begin
+      stim.spare_literals(size, 0, beat == count - 1);
+    end
+    follow_up();
+    send();
+    wait_idle();
+    check_outcome($sformatf("%0d excess literal beats behind a record", count), 5, codes);
+  endtask
+
+  // Full literal beats in a packet with no SEQ beat, or ahead of a last SEQ
+  // beat whose record takes no literal byte
+  task automatic excess_ahead(int count, bit record);
+    bit [3:0] codes[$] = '{EVT_LIT_EXCESS};
+
+    restart_stream();
+    for (int beat = 0; beat < count; beat++) begin
+      stim.spare_literals(32, 0, !record && beat == count - 1);
+    end
+    if (record) begin
+      stim.record_beat(stim.plan(0, 0, 16, 4096), 0, 1);
+    end
+    follow_up();
+    send();
+    wait_idle();
+    check_outcome($sformatf("%0d excess literal beats %s", count, record ? "ahead of a record" : "alone"),
+                  record ? 3 : 2, codes);
+  endtask
+
+  // CFG or DICT beats between two SEQ beats
+  task automatic stray_between_records(bit [1:0] kind, int count);
+    bit [3:0] codes[$];
+
+    restart_stream();
+    repeat (count) codes.push_back(EVT_BAD_BEAT);
+    stim.record_beat(stim.plan(0, 0, 16, 4096), 0);
+    stray_beats(kind, count);
+    stim.record_beat(stim.plan(0, 0, 16, 4112), 0, 1);
+    follow_up();
+    send();
+    wait_idle();
+    check_outcome($sformatf("%0d stray beats of kind %0d between records", count, kind), 4, codes);
+  endtask
+
+  // Four stray beats behind the last SEQ beat, the fourth ending the packet,
+  // which then closes with an empty beat
+  task automatic stray_at_end(bit [1:0] kind);
+    bit [3:0] codes[$] = '{EVT_BAD_BEAT, EVT_BAD_BEAT, EVT_BAD_BEAT, EVT_BAD_BEAT};
+
+    restart_stream();
+    stim.record_beat(stim.plan(0, 0, 16, 4096), 0);
+    stray_beats(kind, 4, 1);
+    follow_up();
+    send();
+    wait_idle();
+    check_outcome("stray beats ending a packet", 4, codes);
+  endtask
+
+  // Three stray beats between a SEQ beat and the literal beat that carries
+  // its record's literals and ends the packet
+  task automatic stray_before_literals(bit [1:0] kind);
+    bit [3:0] codes[$] = '{EVT_BAD_BEAT, EVT_BAD_BEAT, EVT_BAD_BEAT};
+    dcmp_record item;
+
+    restart_stream();
+    item = stim.plan(0, 16, 16, 16);
+    stim.record_beat(item, 0);
+    stray_beats(kind, 3);
+    stim.literal_beat(item.literals, 0, 1);
+    follow_up();
+    send();
+    wait_idle();
+    check_outcome("stray beats ahead of the last literal beat", 4, codes);
   endtask
 
   // ==========================================================================
