@@ -26,7 +26,7 @@
    // Egress cycles of the lines of one stream, for a directed rate check
    int          watch_stream = -1;
    int          watch_lines = 0;
-@@ -483,6 +487,13 @@
+@@ -487,6 +491,13 @@
      end else begin
        compare_event(evt_code, evt_tid, evt_slot);
      end
@@ -40,7 +40,7 @@
    endfunction
  
    function automatic bit event_match(event_t expected, logic [3:0] code, logic [2:0] tid, logic [1:0] slot);
-@@ -664,6 +675,43 @@
+@@ -730,6 +741,43 @@
      end
    endtask
  
@@ -84,7 +84,7 @@
    // ==========================================================================
    // Tests
    // ==========================================================================
-@@ -1674,6 +1722,114 @@
+@@ -1756,6 +1804,114 @@
      wait_idle();
    endtask
  
@@ -199,7 +199,7 @@
    // Mixed random traffic and commands
    task automatic test_random();
      profile_t profile;
-@@ -1748,6 +1904,9 @@
+@@ -1942,6 +2098,9 @@
    // ==========================================================================
  
    initial begin : run
@@ -209,7 +209,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      stim = new(seed);
-@@ -1755,22 +1914,34 @@
+@@ -1949,22 +2108,34 @@
      model = new(NUM_STREAMS);
      text_check = new(stim);
  
