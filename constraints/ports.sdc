@@ -20,9 +20,11 @@ set_output_delay {*}$outside -max $output_delay [all_outputs]
 set_output_delay {*}$outside -min 0             [all_outputs]
 
 # Reset
-# rst_n is asynchronous and reaches only the first stage of the reset
-# synchronizer, which resolves its timing. Its path is bounded to one clock
-# period, port delay included, to keep the wire short.
+# rst_n is asynchronous and clears both stages of the reset synchronizer.
+# Only the first stage can see its release change at a clock edge, since the
+# second then samples the first stage's low output, and the two stages
+# resolve that release. Its path is bounded to one clock period, port delay
+# included, to keep the wire short.
 set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
 
 # The edges of rst_n bear no relation to clk, so its hold is not checked.

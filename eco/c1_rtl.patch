@@ -4,7 +4,7 @@
 
 --- a/rtl/dcmp.sv
 +++ b/rtl/dcmp.sv
-@@ -145,6 +145,7 @@
+@@ -153,6 +153,7 @@
      .load_finish       (load_finish),
      .load_good         (load_good),
      .stream_open       (stream_open),
@@ -22,7 +22,7 @@
  
    // Sequence queue
    output queue_entry_t [3:0]  queue_entries,
-@@ -341,7 +342,7 @@
+@@ -358,7 +359,7 @@
              end
              EVT_CLOSE_OK: begin
                push_entry.kind = ENTRY_CLOSE;
@@ -33,7 +33,7 @@
                push_entry.slot = 2'd0;
 --- a/rtl/dcmp_sched.sv
 +++ b/rtl/dcmp_sched.sv
-@@ -457,6 +457,7 @@
+@@ -466,6 +466,7 @@
            issue.valid       = 1'b1;
            issue.event_valid = 1'b1;
            issue.event_code  = item_q.code;

@@ -4,7 +4,7 @@
 
 --- a/rtl/dcmp.sv
 +++ b/rtl/dcmp.sv
-@@ -231,6 +231,7 @@
+@@ -253,6 +253,7 @@
      dcmp_bank u_bank (
        .clk          (clk),
        .reset_n      (reset_n),
@@ -12,7 +12,7 @@
        .enable       (bank_enable[b]),
        .write        (bank_write[b]),
        .address      (bank_address[b]),
-@@ -292,6 +293,7 @@
+@@ -314,6 +315,7 @@
    dcmp_egress u_egress (
      .clk           (clk),
      .reset_n       (reset_n),
@@ -99,7 +99,7 @@
    // ==========================================================================
 --- a/rtl/dcmp_ingress.sv
 +++ b/rtl/dcmp_ingress.sv
-@@ -544,9 +544,28 @@
+@@ -596,9 +596,28 @@
      end
    end
  

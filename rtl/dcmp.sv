@@ -60,14 +60,22 @@ module dcmp
   logic [3:0][2:0]        queue_limit_ptr;
   logic [3:0]             queue_lit_end;
   logic [3:0]             queue_end;
+  logic [3:0]             queue_excess;
   logic [2:0]             queue_write_ptr;
   logic [2:0]             queue_release_ptr;
+
+  logic                   stray_pending;
+  logic [1:0]             stray_entry;
+  logic [2:0]             stray_tid;
+  logic                   stray_taken;
 
   logic [3:0][5:0]        lit_count;
   logic [2:0]             lit_write_ptr;
   logic [7:0]             lit_write_pos;
   logic                   lit_full;
   logic [127:0]           lit_run;
+  logic                   sched_idle;
+  logic [2:0]             sched_read_entry;
 
   logic [7:0]             dict_room;
   logic [7:0]             dict_take;
@@ -151,8 +159,13 @@ module dcmp
     .queue_limit_ptr   (queue_limit_ptr),
     .queue_lit_end     (queue_lit_end),
     .queue_end         (queue_end),
+    .queue_excess      (queue_excess),
     .queue_write_ptr   (queue_write_ptr),
     .queue_release_ptr (queue_release_ptr),
+    .stray_pending     (stray_pending),
+    .stray_entry       (stray_entry),
+    .stray_tid         (stray_tid),
+    .stray_taken       (stray_taken),
     .lit_count         (lit_count),
     .lit_write_ptr     (lit_write_ptr),
     .lit_write_pos     (lit_write_pos),
@@ -162,6 +175,8 @@ module dcmp
     .lit_release       (granted.lit_release),
     .lit_free          (granted.lit_free),
     .lit_run           (lit_run),
+    .sched_idle        (sched_idle),
+    .sched_read_entry  (sched_read_entry),
     .dict_room         (dict_room),
     .dict_take         (dict_take),
     .dict_word         (dict_word),
@@ -200,12 +215,19 @@ module dcmp
     .queue_limit_ptr    (queue_limit_ptr),
     .queue_lit_end      (queue_lit_end),
     .queue_end          (queue_end),
+    .queue_excess       (queue_excess),
     .queue_write_ptr    (queue_write_ptr),
     .queue_release_ptr  (queue_release_ptr),
+    .stray_pending      (stray_pending),
+    .stray_entry        (stray_entry),
+    .stray_tid          (stray_tid),
+    .stray_taken        (stray_taken),
     .lit_count          (lit_count),
     .lit_write_ptr      (lit_write_ptr),
     .lit_write_pos      (lit_write_pos),
     .lit_full           (lit_full),
+    .sched_idle         (sched_idle),
+    .sched_read_entry   (sched_read_entry),
     .stream_slot        (stream_slot),
     .slot_length        (slot_length),
     .wb_full            (wb_full),

@@ -38,8 +38,15 @@ module dcmp_ingress
   output logic [3:0][2:0]     queue_limit_ptr,
   output logic [3:0]          queue_lit_end,
   output logic [3:0]          queue_end,
+  output logic [3:0]          queue_excess,
   output logic [2:0]          queue_write_ptr,
   input  logic [2:0]          queue_release_ptr,
+
+  // Stray beats of the open packet
+  output logic                stray_pending,
+  output logic [1:0]          stray_entry,
+  output logic [2:0]          stray_tid,
+  input  logic                stray_taken,
 
   // Literal buffer
   output logic [3:0][5:0]     lit_count,
@@ -51,6 +58,8 @@ module dcmp_ingress
   input  logic                lit_release,
   input  logic [2:0]          lit_free,
   output logic [127:0]        lit_run,
+  input  logic                sched_idle,
+  input  logic [2:0]          sched_read_entry,
 
   // Dictionary lines into the write buffers
   input  logic [7:0]          dict_room,
@@ -162,6 +171,7 @@ module dcmp_ingress
   logic [3:0][2:0]    limit_ptr_q;
   logic [3:0]         lit_end_q;
   logic [3:0]         end_q;
+  logic [3:0]         excess_q;
   logic [2:0]         queue_write_q;
   logic [2:0]         queue_free_q;
   logic               queue_room;
@@ -172,6 +182,9 @@ module dcmp_ingress
   logic [2:0]         lit_free_q;
   logic [7:0]         lit_pos_q;
   logic               lit_room;
+  logic               lit_drop_q;
+  logic               queue_touch_q;
+  logic [1:0]         stray_count_q;
 
   logic               stage_valid_q;
   logic [1:0]         stage_pair_q;
@@ -202,6 +215,8 @@ module dcmp_ingress
   logic         owner_last;
   logic         owner_end;
   logic         lit_push;
+  logic         lit_discard;
+  logic         stray_count;
   logic [7:0]   pos_after;
   logic [2:0]   ptr_after;
   logic         close_owner;
@@ -287,6 +302,8 @@ module dcmp_ingress
     push_closed    = 1'b1;
     owner_end      = 1'b0;
     lit_push       = 1'b0;
+    lit_discard    = 1'b0;
+    stray_count    = 1'b0;
     close_owner    = 1'b0;
     owner_lit_end  = 1'b0;
     take_owner     = 1'b0;
@@ -405,10 +422,16 @@ module dcmp_ingress
           push_entry.records = packed_records;
         end
         BEAT_LIT: begin
-          lit_push = beat_bytes != 6'd0;
+          // With the buffer full and every parsed record run, the four
+          // buffered beats hold bytes that no parsed record takes. A further
+          // beat can then hold only excess bytes, and so can the rest of the
+          // packet, so they are dropped rather than waited for.
+          lit_discard = (beat_bytes != 6'd0)
+                      & (lit_drop_q | (!lit_room & sched_idle & !queue_touch_q & (sched_read_entry == lit_free_q)));
+          lit_push    = (beat_bytes != 6'd0) & !lit_discard;
           if (head_q.last) begin
             close_owner   = 1'b1;
-            owner_lit_end = beat_bytes != 6'd0;
+            owner_lit_end = lit_push;
             owner_end     = owner_last;
             if (!owner_last) begin
               queue_push      = 1'b1;
@@ -417,13 +440,24 @@ module dcmp_ingress
           end
         end
         default: begin
-          queue_push      = 1'b1;
-          push_entry.kind = head_q.last ? ENTRY_END : ENTRY_EVENT;
-          push_entry.code = EVT_BAD_BEAT;
-          push_entry.has_event = 1'b1;
-          close_owner     = head_q.last;
+          // Behind an open SEQ entry a stray beat is counted, not queued,
+          // since that entry holds the queue until the packet goes on
+          if (owner_valid_q & !head_q.last) begin
+            stray_count = 1'b1;
+          end else begin
+            queue_push      = 1'b1;
+            push_entry.kind = head_q.last ? ENTRY_END : ENTRY_EVENT;
+            push_entry.code = EVT_BAD_BEAT;
+            push_entry.has_event = 1'b1;
+            close_owner     = head_q.last;
+          end
         end
       endcase
+
+      // Counted stray beats leave before the packet ends
+      if ((stray_count & (stray_count_q == 2'd3)) | (head_q.last & (stray_count_q != 2'd0))) begin
+        stall = 1'b1;
+      end
     end
 
     // Room checks
@@ -482,6 +516,24 @@ module dcmp_ingress
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lit_drop_q    <= 1'b0;
+      queue_touch_q <= 1'b0;
+      stray_count_q <= '0;
+    end else begin
+      if (consume) begin
+        lit_drop_q <= !head_q.last & (lit_drop_q | lit_discard);
+      end
+      queue_touch_q <= consume & (queue_push | (close_owner & owner_valid_q));
+      stray_count_q <= stray_count_q + 2'(consume & stray_count) - 2'(stray_taken);
+    end
+  end
+
+  assign stray_pending = owner_valid_q & (stray_count_q != 2'd0);
+  assign stray_entry   = owner_ptr_q;
+  assign stray_tid     = packet_tid_q;
 
   // ==========================================================================
   // Dictionary beat register
@@ -550,12 +602,14 @@ module dcmp_ingress
       limit_ptr_q[queue_write_q[1:0]] <= ptr_after;
       lit_end_q[queue_write_q[1:0]]   <= 1'b0;
       end_q[queue_write_q[1:0]]       <= head_q.last;
+      excess_q[queue_write_q[1:0]]    <= lit_drop_q | lit_discard;
     end
     if (consume & close_owner & owner_valid_q) begin
       limit_q[owner_ptr_q]     <= pos_after;
       limit_ptr_q[owner_ptr_q] <= ptr_after;
       lit_end_q[owner_ptr_q]   <= owner_lit_end;
       end_q[owner_ptr_q]       <= owner_end;
+      excess_q[owner_ptr_q]    <= lit_drop_q | lit_discard;
     end
   end
 
@@ -565,6 +619,7 @@ module dcmp_ingress
   assign queue_limit_ptr = limit_ptr_q;
   assign queue_lit_end   = lit_end_q;
   assign queue_end       = end_q;
+  assign queue_excess    = excess_q;
   assign queue_write_ptr = queue_write_q;
 
   // ==========================================================================

@@ -17,14 +17,23 @@ module dcmp_sched
   input  logic [3:0][2:0]     queue_limit_ptr,
   input  logic [3:0]          queue_lit_end,
   input  logic [3:0]          queue_end,
+  input  logic [3:0]          queue_excess,
   input  logic [2:0]          queue_write_ptr,
   output logic [2:0]          queue_release_ptr,
+
+  // Stray beats of the open packet
+  input  logic                stray_pending,
+  input  logic [1:0]          stray_entry,
+  input  logic [2:0]          stray_tid,
+  output logic                stray_taken,
 
   // Literal buffer
   input  logic [3:0][5:0]     lit_count,
   input  logic [2:0]          lit_write_ptr,
   input  logic [7:0]          lit_write_pos,
   input  logic                lit_full,
+  output logic                sched_idle,
+  output logic [2:0]          sched_read_entry,
 
   // Dictionary tables
   input  logic [7:0][1:0]     stream_slot,
@@ -481,7 +490,7 @@ module dcmp_sched
             lit_skip          = 1'b1;
             issue.lit_release = 1'b1;
             issue.lit_free    = queue_limit_ptr[item_q.entry[1:0]];
-            issue.event_valid = (item_bound != 8'd0) & !dropping_q;
+            issue.event_valid = ((item_bound != 8'd0) | queue_excess[item_q.entry[1:0]]) & !dropping_q;
             issue.event_code  = EVT_LIT_EXCESS;
             if (produced_q & !tlast_sent_q) begin
               issue.kind   = STEP_DATA;
@@ -605,7 +614,7 @@ module dcmp_sched
     // Packet end carried by the last record: taken in its last step when that
     // step sends tlast and leaves no literal byte, else run as an END item
     end_absorb = item_q.end_after & data_step & record_done & known_final
-               & (item_bound == 8'(lead)) & !dropping_q;
+               & (item_bound == 8'(lead)) & !dropping_q & !queue_excess[item_q.entry[1:0]];
     if ((item_q.kind == ITEM_REC) & item_done & item_q.end_after & !end_absorb) begin
       item_done               = 1'b0;
       item_next.kind          = ITEM_END;
@@ -691,13 +700,33 @@ module dcmp_sched
     end
   end
 
+  // A stray beat's event takes a free step slot while the scheduler is at the
+  // packet's open entry and has nothing else to issue
+  step_t stray_step;
+
+  assign stray_taken = step_free & !issue.valid & stray_pending & (queue_release_ptr[1:0] == stray_entry);
+
+  always_comb begin
+    stray_step             = '0;
+    stray_step.valid       = 1'b1;
+    stray_step.tid         = stray_tid;
+    stray_step.event_valid = 1'b1;
+    stray_step.event_code  = EVT_BAD_BEAT;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       step_q    <= '0;
       granted_q <= '0;
     end else begin
       if (step_free) begin
-        step_q <= (fire & issue.valid) ? issue_final : '0;
+        if (fire & issue.valid) begin
+          step_q <= issue_final;
+        end else if (stray_taken) begin
+          step_q <= stray_step;
+        end else begin
+          step_q <= '0;
+        end
       end
       granted_q <= grant ? step_q : '0;
     end
@@ -777,6 +806,20 @@ module dcmp_sched
   end
 
   assign queue_release_ptr = item_q.valid ? item_q.entry : prep_entry_q;
+
+  // Nothing to run until the ingress queues or closes an entry
+  logic idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= !item_q.valid & !prep_valid & !prep_skip;
+    end
+  end
+
+  assign sched_idle       = idle_q;
+  assign sched_read_entry = rd_entry_q;
 
   // Literal head and packet state
   always_ff @(posedge clk) begin
