@@ -248,7 +248,7 @@ check_b0:
 # whose pins the held wires shut in, or whose own M2 they touch, is placed
 # again without that site, until the tie nets route clean.
 C0_DIR          := $(BUILD)/c0
-C0_ATTEMPTS     := 8
+C0_ATTEMPTS     := 16
 export C0_DIR_ABS := $(abspath $(C0_DIR))
 c0_inputs       := $(PNR_DIR)/eco.odb flow/spares.tcl flow/settings/spares.tcl flow/held_route.tcl \
                    flow/splice_def.py flow/revision_views.tcl flow/settings/common.tcl flow/settings/route.tcl \

@@ -52,6 +52,20 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $clock_cells] clock tree cells locked during the repairs"
 
+# The scan_en tree is dont_touch from scan stitching on, so that the
+# layout's repairs keep its clusters. It carries data, not clock, so B0's
+# transition limit must reach it: one of its nets, 28 um long with 16
+# loads, met A0's 150 ps at 113 ps and is over B0's 110 ps.
+set scan_en_tree 0
+foreach inst [$block getInsts] {
+  if {[string match scan_en_l* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+    incr scan_en_tree
+  }
+}
+puts "eco: $scan_en_tree scan_en tree buffers and their nets opened to the repairs"
+
 # ---------------------------------------------------------------------------
 # Checks between passes
 # ---------------------------------------------------------------------------

@@ -59,9 +59,9 @@ set core_width  [expr {$core_area / $core_height}]
 set core_width  [expr {max($core_width, $band_width + 2 * $min_side_width)}]
 set core_width  [expr {ceil($core_width / $step - 1e-9) * $step}]
 
-# A grade takes the core as figures (core_size, width and height in um), so
-# that its outline and pins equal A0's whatever its netlist's area. They
-# must lie on the same grid of sites and row groups.
+# The core may be taken as figures (core_size, width and height in um), so
+# that the outline and pins stay as they are whatever the netlist's area.
+# They must lie on the same grid of sites and row groups.
 if {[info exists core_size]} {
   lassign $core_size core_width core_height
   foreach {figure grid} [list $core_width $step $core_height $row_group] {

@@ -166,6 +166,30 @@ if {$markers > 0} {
       }
     }
   }
+
+  # A marker between two listed signal nets away from any spare, such as
+  # wires of a change that crowd one track, leaves out the spares on those
+  # nets, so that the next attempt takes other spares and other paths. Tie
+  # nets join a whole cluster and are left to the rule above.
+  foreach {match source} [regexp -all -inline {srcs: ([^\n]*)} $report] {
+    set listed {}
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} $source] {
+      if {[dict exists $route_nets $net_name] && ![string match spare_*_tie_* $net_name]} {
+        lappend listed $net_name
+      }
+    }
+    if {[llength [lsort -unique $listed]] < 2} {
+      continue
+    }
+    foreach net_name $listed {
+      foreach iterm [[dict get $route_nets $net_name] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[string match spare_* $name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
   block_sites $names
   error "held_route: $markers routing markers remain, [llength [lsort -unique $names]] cells of listed nets among them"
 }

@@ -485,8 +485,7 @@ package dcmp_stim_pkg;
         end
 
         // At most four literal beats go ahead of their SEQ beat, because the
-        // literal buffer holds four. A fifth would wait for room that only
-        // this SEQ beat's records can make.
+        // literal buffer holds four. The block discards a fifth as excess.
         if (early) begin
           bit [7:0] ahead[$];
           while (bytes.size() != 0 && ahead.size() < 4 * 32) begin

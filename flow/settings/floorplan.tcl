@@ -16,6 +16,12 @@ set core_utilization      0.56
 # clock tree and hold buffers. The core is sized from that growth.
 set expected_growth       0.3364
 
+# The core is taken as the figures of release 1.1, 244.512 x 153.360 um,
+# which that sizing gave, so that a change of the RTL keeps the footprint
+# that tops are planned with. The ingress mend alone would have widened it
+# by 0.432 um, and the die past the area goal of 39,300 um2.
+set core_size             {244.512 153.360}
+
 # Both utilization checks hold the routed design to 56% within half a
 # point. The placed design lacks the clock tree and hold buffers, which
 # added 2.34% to the cell area from detailed placement to routing in run
