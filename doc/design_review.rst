@@ -446,25 +446,85 @@ The estimate was corrected too: the four storage groups were worth about
 3.6 mW. With the SRAM, queue and FIFO gates alone, D0 draws 65.4 mW on the
 workload against C1's 88.0 mW (run r28).
 
-7. Status
+7. Review of the ingress mend
+=============================
+
+Three kinds of data packet stopped parse until reset in every revision,
+because parse waited for room that only a later beat of the same packet
+could make. The mend and its review are listed in the table below.
+
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| ID  | Severity | Failing case                     | Fix                               | Covered by                     |
++=====+==========+==================================+===================================+================================+
+| H1  | High     | Three CFG or DICT beats between  | A stray beat behind the packet's  | ``config`` run: three CFG,     |
+|     |          | two SEQ beats. Each queues a     | open SEQ entry is counted, not    | three DICT and eight CFG beats |
+|     |          | ``BAD_BEAT`` entry behind the    | queued. The scheduler gives each  | between SEQ beats, four after  |
+|     |          | packet's SEQ entry, which stays  | counted event as a step of its    | the last SEQ beat, three       |
+|     |          | open until the next SEQ beat or  | own while it stands at that entry | before the last LIT beat.      |
+|     |          | ``s_axis_tlast`` closes it, and  | with nothing else to issue. A     | Each failed on the watchdog    |
+|     |          | the beat that would close it     | fourth waits while the count is   | before the mend (run r30).     |
+|     |          | needs a fifth queue entry.       | full, and the packet's last beat  |                                |
+|     |          |                                  | waits until it is empty.          |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| H2  | High     | Five LIT beats of excess bytes   | With the buffer full, the         | ``literals`` run: five and     |
+|     |          | behind a packet's records. The   | scheduler idle and every release  | nine excess beats, five beats  |
+|     |          | four-entry literal buffer fills  | applied, parse discards the LIT   | with no SEQ beat, five before  |
+|     |          | with bytes that no record takes, | beat and the rest of the packet's | a last SEQ beat that takes no  |
+|     |          | which are freed only at the      | literals, which can then be       | literal byte. Each failed on   |
+|     |          | packet's end, so the beat that   | excess only. An excess flag on    | the watchdog before the mend.  |
+|     |          | ends the packet is never parsed. | the ending entry gives            |                                |
+|     |          |                                  | ``LIT_EXCESS``.                   |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| H3  | High     | Seven LIT beats after a short    | The same discard, since the       | ``literals`` run: a short      |
+|     |          | record. The packet is dropped,   | dropped records take no bytes.    | record followed by seven LIT   |
+|     |          | so no record takes the bytes of  |                                   | beats, which failed on the     |
+|     |          | the later beats, and the buffer  |                                   | watchdog before the mend.      |
+|     |          | fills as in H2.                  |                                   |                                |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+| H4  | Low      | Five LIT beats sent ahead of     | The interface specification,      | Not covered: the model's       |
+|     |          | their SEQ beat, against the      | section 3.3, states that such a   | literal buffer has no limit,   |
+|     |          | limit of interface section 3.3.  | beat is discarded and the record  | so it gives the record its     |
+|     |          | The fifth is discarded as excess | that needs its bytes is short.    | bytes, and the stimulus keeps  |
+|     |          | and its record is short, where   |                                   | to the limit. A directed run   |
+|     |          | before it stopped parse.         |                                   | outside the bench showed 128   |
+|     |          |                                  |                                   | bytes, ``LIT_SHORT`` and an    |
+|     |          |                                  |                                   | empty closing beat.            |
++-----+----------+----------------------------------+-----------------------------------+--------------------------------+
+
+The mend was then worked against the interface specification and the
+model by cases chosen to break it. A stale idle flag, releases still in
+flight, partial takes and trailing literals, an owner entry that moves
+while the count is above zero, stray beats before the first SEQ beat and
+after a short record, ``m_axis_tready`` held low, resets in mid-traffic
+and packets right behind one another were tried, and none showed a
+difference from the model. The bench's ``random`` run passed 400 seeds,
+and a scratch stress bench with stray, excess and dropped beats at high
+rates passed 600 against the model, outside the repository.
+
+8. Status
 =========
 
-Every bench run named in sections 1 and 2 passes on the RTL of 0d2e560 with the bench of
-92e03bf (sign-off bench check, 15 of 15 items, with coverage and mutants
-passing), and the figures of R7 are 8 cycles against the 10 allowed. The
-channel density of R8 and the utilization of R10 are recorded for the
-placed design in run records r02 and r03 (channels 11 to 16%, utilization
-53.5 to 54.9%). The SRAM hold slack of R4 after routing is recorded in the
-first routed run, where it is still open. The test ``close_slot`` of U2
-passes on C1's RTL, in the run without a mutant of ``make c1_mutants``.
+Every bench run named in sections 1, 2 and 7 passes on the RTL and bench
+of run r30 (sign-off bench check, 15 of 15 items, with coverage and
+mutants passing), and the figures of R7 are 8 cycles against the 10
+allowed. The channel density of R8 and the utilization of R10 are
+recorded for the placed design in run records r02 and r03 (channels 11
+to 16%, utilization 53.5 to 54.9%). R4 is met: the SRAM hold slack after
+routing was 27.5 ps at FF against the 10 ps asked in run r06, the first
+routed run at the raised uncertainty, and every sign-off since has met
+hold at FF, SRAM inputs included. The test ``close_slot`` of U2 passes on
+C1's RTL, in the run without a mutant of ``make c1_mutants``. H1 to H3 are
+covered by the bench, and H4 by no run.
 
-Three items of the grade stay open. T5 is met in part, since the inputs
-miss their setup target of +20 ps by 0.5 ps and the ``s_axis_tvalid`` tree
-still carries hold padding ahead of ``skid_q[50]``. The placement seeds
-of the grade spread wider than the aim of about 30 ps, seed 3 lying 46 ps
-below seed 1 (run r17). G1 stays open in the grade's flow, which keeps
-its -6 ps margin. U1 to U5 are covered by the checks of section 5 and by
-the sign-off of C0 (run r23) and of C1 (run r24). V1 to V5 are covered by
-D0's checks, its lockstep check and its sign-off (run r28), and G1 is
-fixed at its cause in D0's flow, whose finishing timer read the worst
-port hold +5.1 ps against sign-off's +4.3 ps.
+Three items of the grade stay open. T5 is not met: in run r30 the inputs
+miss their setup target of +20 ps by 9.9 ps, on ``s_axis_tvalid`` into
+``skid_q[271]``. The placement seeds of the grade spread wider than the
+aim of about 30 ps, seed 3 lying 46 ps below seed 1 (run r17). G1 stays
+open in the grade's flow, which keeps its -6 ps margin: with the fix, the
+grade's port paths drew 183 um2 more of setup repair and its layout went
+further over the utilization band (run r30). The grade's routed layout
+fills 56.59%, 0.09 point over the band. U1 to U5 are covered by the
+checks of section 5 and by the sign-off of C0 and C1 (runs r23, r24 and
+r30), where C1's patch now takes eight spares. V1 to V5 are covered by
+D0's checks, its lockstep check and its sign-off (runs r28 and r30), and
+G1 is fixed at its cause in D0's flow.

@@ -12,14 +12,17 @@ Rowlock-DCMP integration notes
 
 ``dcmp`` is handed over as one hardened block of 248.832 x 157.680 um
 (39,236 um2), with its ports on M4 and M5 at the die edge and its supplies
-``VDD`` and ``VSS`` on M9. Two revisions are handed over. A0 is the layout
-of run r13. B0 is the hold and transition ECO of run r14 on A0's routed
-database, with RTL, ports, pins, outline, macros, power grid and clock tree
-unchanged. Release 1.2 adds a 1.3 GHz grade of the same footprint
+``VDD`` and ``VSS`` on M9. A0 is the layout of run r30, from the RTL with
+the ingress mend. B0 is the hold and transition ECO of the same run on
+A0's routed database, with RTL, ports, pins, outline, macros, power grid
+and clock tree unchanged. Release 1.2 adds a 1.3 GHz grade of the same footprint
 (section 5). Release 1.3 adds C0, which is B0 with spare cells, and C1, a
 change of C0's metal alone that gives ``CLOSE_OK`` the slot of the closed
 stream (section 6). Release 1.4 adds D0, an all-layer stepping with C1's
 function, clock gates that save power, and A0's footprint (section 7).
+Every revision was laid out again from the mended RTL on release 1.1's
+footprint and signed off in run r30, and the figures here are that run's
+unless another is named.
 
 Release 1.0 had a die of 249.912 x 159.840 um. Release 1.1 keeps every
 pin on the edge, layer and track that it had in release 1.0 (the pin plan
@@ -63,9 +66,9 @@ only its own corner's libraries loaded, from the revision's functional
 constraints (A0 ``func.sdc``, B0, C0, C1 and D0 ``func_b0.sdc``) read without
 the input driver, since a model would count the driver into every arc and a session
 with both corners gives the fast model the slow clock-to-output delays. In
-the A0 views of run r13, the clock-to-output arc of ``m_axis_tvalid`` at
-the smallest load and input slew reads 406.7 ps (rise) in the SS model and
-234.2 ps in the FF model.
+the A0 views of run r30, the clock-to-output arc of ``m_axis_tvalid`` at
+the smallest load and input slew reads 429.0 ps (rise) in the SS
+model and 253.9 ps in the FF model.
 Each mode's constraints are written in a session of their own, with the
 tree built and the input driver included. They apply to the revision's
 netlist, not to its timing model.
@@ -79,37 +82,37 @@ the top must supply its view.
 
 The models carry the clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``. Over the range of input slews the
-registers are clocked as given in the table below.
+registers are clocked as given in the table below (views of run r30).
 
 =========  ====================  ====================
 Revision   SS                    FF
 =========  ====================  ====================
-A0 (r13)   180.1 to 363.3 ps     114.5 to 227.9 ps
-B0 (r14)   180.1 to 357.1 ps     114.5 to 223.1 ps
+A0         223.2 to 401.6 ps     131.8 to 247.0 ps
+B0         223.2 to 395.4 ps     131.8 to 242.3 ps
 =========  ====================  ====================
 
-In sign-off run r13 the mean arrival at the registers that face the ports
-was 300.6 ps at SS, and their spread about that mean (port skew) 13.7 ps,
-against 41.65 ps allowed. The port budgets of the specification (300 ps
+In sign-off the mean arrival at the registers that face the ports was
+333.6 ps at SS in A0 and B0, and their spread about that mean (port skew)
+13.5 ps in A0 and 13.4 ps in B0, against 41.65 ps allowed. The port budgets of the specification (300 ps
 at the inputs and 420 ps at the outputs of the 833 ps period) are taken
 against that mean arrival, so the top's budget for a path into or out of
 the block starts there, not at ``clk``. The worst slack of the paths from
 the ``s_axis_*`` inputs and to the ``m_axis_*`` and ``evt_*`` outputs,
 timed with the functional constraints of each revision and sign-off's
-parasitics of its run, with the clock tree propagated, is given in the
-table below.
+parasitics, with the clock tree propagated, is given in the table below
+(OpenSTA on sign-off's database and SPEF of run r30).
 
 =================  ==================  ==================
 Ports              Setup at SS         Hold at FF
 =================  ==================  ==================
-Inputs, A0 (r13)   +105.8 ps           +10.1 ps
-Outputs, A0 (r13)  +87.9 ps            +28.9 ps
-Inputs, B0 (r14)   +84.4 ps            +12.9 ps
-Outputs, B0 (r14)  +87.9 ps            +23.9 ps
+Inputs, A0         +84.9 ps            +14.1 ps
+Outputs, A0        +118.1 ps           +48.2 ps
+Inputs, B0         +85.0 ps            +9.1 ps
+Outputs, B0        +117.9 ps           +43.2 ps
 =================  ==================  ==================
 
-Hold at FF inside the block has 7.4 ps of slack in A0 (5 ps of
-uncertainty) and 1.3 ps in B0 (10 ps), and flat timing across a
+Hold at FF inside the block has 9.2 ps of slack in A0 (5 ps of
+uncertainty) and 4.2 ps in B0 (10 ps), and flat timing across a
 hierarchy commonly reads hold a few ps worse than the block alone. The top
 should time the block flat (netlist and SPEF) at least once, rather than
 from the models alone.
@@ -117,17 +120,17 @@ from the models alone.
 3. Power and scan
 =================
 
-Sign-off run r13 read a static drop of 1.82% on ``VDD`` and 1.36% on
+Sign-off of A0 read a static drop of 1.53% on ``VDD`` and 1.25% on
 ``VSS`` with ideal supplies at the M9 pin shapes of each net, against the
 3% budget of each rail. The top's own grid drop comes on top of that. The
 power on the sign-off workload was 88.0 mW at TT, 59.2 mW of it in the
 SRAM estimate of 4 mW per bank.
 
-The block has eight scan chains of 1,494 or 1,495 flip-flops (11,958 in
-all), from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz with
+The block has eight scan chains, one of 1,495 flip-flops and seven of
+1,496 (11,967 in all), from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz with
 ``scan_en`` high. ``scan_en`` is also the test enable of every clock gate.
-Every chain but two inverts its data, since ASAP7's scan flip-flop has
-only an inverted output. ``make check_scan`` flushes each chain of the
+Chain 0, the one of odd length, inverts its data and the others do not,
+since ASAP7's scan flip-flop has only an inverted output. ``make check_scan`` flushes each chain of the
 routed layout in simulation.
 
 4. Changes from A0 to B0
@@ -135,16 +138,18 @@ routed layout in simulation.
 
 B0 raises the hold uncertainty from 5 to 10 ps in both modes and lowers
 the max transition on data from 150 to 110 ps, with clock nets still at
-80 ps. The ECO repaired the transition of the 59 data pins of A0 over
-110 ps by buffering and resizing, and added 390 hold buffers for the
-raised uncertainty. It added 469 cells, resized 131 and moved 55 of A0's
-68,982 aside by legalization. The change list, with each cell's master and, for a move, its old and new
+80 ps. The ECO repaired the transition of the 22 data pins of A0 over
+110 ps by buffering and resizing, among them inputs of the scan_en tree,
+and added no hold buffer, since A0's hold repair already works to 10 ps.
+It added 35 cells, resized 36 and moved 27 of A0's 68,724 aside by
+legalization. The change list, with each cell's master and, for a move, its old and new
 place, is ``eco/b0_changes.txt``, written by the ECO stage.
 
 5. The 1.3 GHz grade
 ====================
 
-Release 1.2 adds the grade ``dcmp_1300`` of run r21, at 769 ps. Its die,
+Release 1.2 adds the grade ``dcmp_1300``, at 769 ps, laid out again from
+the mended RTL in run r30. Its die,
 pins, pin order and LEF abstract equal A0's (``[frozen]`` in its sign-off
 and the comparison of ``make views``), so a top can take it in place of
 A0 or B0 without a floorplan change. ``make views`` writes its views into
@@ -152,12 +157,13 @@ A0 or B0 without a floorplan change. ``make views`` writes its views into
 from ``func_1300.sdc`` one corner a session, and the SDC of each mode from
 ``func_1300.sdc`` and ``shift_1300.sdc``.
 
-Its models carry the clock tree as A0's do. The tree has 704 buffers to
-A0's 570 and is deeper: the registers' clock pins are reached 372 to 400 ps
-after the clock port at SS and 220 to 241 ps at FF (OpenSTA with
-``func_1300.sdc`` and the parasitics of run r21). The mean arrival at the
-registers that face the ports was 355.9 ps at SS in run r21, with a port
-skew of 14.0 ps against 38.45 ps allowed. The port budgets stay at 300 ps
+Its models carry the clock tree as A0's do. The tree has 645 buffers and
+inverters to A0's 604 and is deeper: the registers' clock pins are reached
+283.6 to 401.3 ps after the clock port at SS and 168.5 to 235.4 ps at FF,
+against A0's 253.8 to 377.8 ps and 148.6 to 231.9 ps (OpenSTA on
+sign-off's database and SPEF of run r30). The mean arrival at the
+registers that face the ports was 346.9 ps at SS, with a port skew of
+9.1 ps against 38.45 ps allowed. The port budgets stay at 300 ps
 for inputs and 420 ps for outputs, taken against that mean arrival. The
 worst slack of the port paths is given in the table below, with the
 targets that B0's figures left at 769 ps (specification, section 13.2).
@@ -165,19 +171,19 @@ targets that B0's figures left at 769 ps (specification, section 13.2).
 =================  ==================  ==================  ================
 Ports              Setup at SS         Hold at FF          Setup target
 =================  ==================  ==================  ================
-Inputs             +19.5 ps            +10.5 ps            +20 ps
-Outputs            +75.7 ps            +39.2 ps            +24 ps
+Inputs             +10.1 ps            +20.0 ps            +20 ps
+Outputs            +84.6 ps            +41.3 ps            +24 ps
 =================  ==================  ==================  ================
 
-The setup figures and the outputs' hold are sign-off's of run r21. The
-inputs' hold is OpenSTA's on the same parasitics, which read the other
-three within 2 ps of sign-off. The worst input path runs from
-``s_axis_tvalid`` into the ingress skid register ``skid_q[50]``, whose D
-pin carries three hold cells at FF, and misses the target by 0.5 ps; it
-is also the grade's worst setup path. Hold inside the grade has 4.9 ps of
-slack at FF with 10 ps of uncertainty. The static drop was 1.27% on
-``VDD`` and 1.26% on ``VSS``, and the power on the sign-off workload
-92.3 mW at TT at 769 ps, 61.3 mW of it in the SRAM estimate.
+The figures are OpenSTA's on sign-off's database and SPEF of run r30, and
+the inputs' setup equals sign-off's worst setup slack. The worst input
+path runs from ``s_axis_tvalid`` into the ingress skid register
+``skid_q[271]`` and misses the target by 9.9 ps; it is also the grade's
+worst setup path. Hold inside the grade has 6.8 ps of slack at FF with
+10 ps of uncertainty. The static drop was 1.21% on ``VDD`` and 1.26% on
+``VSS``, and the power on the sign-off workload 92.6 mW at TT at 769 ps,
+61.3 mW of it in the SRAM estimate. The grade's routed layout fills
+56.59% of the core, 0.09 point over the band of 55.5 to 56.5%.
 
 6. Revisions C0 and C1
 ======================
@@ -185,7 +191,7 @@ slack at FF with 10 ps of uncertainty. The static drop was 1.27% on
 Release 1.3 adds two revisions on B0's footprint, with B0's constraints
 and limits. C0 (``dcmp_c0``) is B0 with 420 spare cells in 30 clusters on
 sites that were filler, with no other cell moved and no other wire
-changed. It is the base that would tape out. C1 (``dcmp_c1``) connects six
+changed. It is the base that would tape out. C1 (``dcmp_c1``) connects eight
 of those spares by metal alone and changes one event field. The
 specification, section 14, describes both.
 
@@ -231,11 +237,11 @@ table below.
 ============  ==================================================  ========
 Line          Content                                             C1
 ============  ==================================================  ========
-``spare``     Spare, cell, gate, input pins with their nets and   6
+``spare``     Spare, cell, gate, input pins with their nets and   8
               the new output net
 ``cut``       Old net, the loads moved off it and the new net     4
-``made``      New net                                             6
-``rerouted``  Net routed by the change                            20
+``made``      New net                                             8
+``rerouted``  Net routed by the change                            25
 ============  ==================================================  ========
 
 ``make views`` writes the views of C0 and C1 under the names of section 1,
@@ -244,25 +250,24 @@ with the timing models and constraints from ``func_b0.sdc`` and
 pin order equal A0's, so a top can take either in place of A0 or B0
 without a floorplan change.
 
-The figures of C0 and C1 known so far are given beside B0's in the table
-below.
+The figures of C0 and C1 are given beside B0's in the table below, from
+run r30.
 
 =============================  ============  ==============  ===============  ==============================
-Figure                         B0 (r14)      C0              C1               Source
+Figure                         B0            C0              C1               Source
 =============================  ============  ==============  ===============  ==============================
 Spare cells                    none          420, 50.3 um2   420, 50.3 um2    spare list
-Spares used                    none          0               6                change list
-Nets routed over the base      none          60              20               tie nets of C0, change list
-Utilization, routed            56.24%        56.37%          56.37%           ``make spare_checks``
+Spares used                    none          0               8                change list
+Nets routed over the base      none          60              27               tie nets of C0, change list
+Utilization, routed            56.14%        56.28%          56.28%           ``make check_metrics`` with
+                                                                              the spare list
 =============================  ============  ==============  ===============  ==============================
 
-C0's and C1's utilization was read by ``make spare_checks``, with the
-spare list, in the release runs of 1.3 (runs r25 and r26). In those builds C0's tie nets routed clean at the third attempt, after
-nine sites had been taken out, and C1's changed nets at the first.
-Sign-off's ``nets_rerouted`` must equal the C0 and C1 counts of the table.
-The setup, hold, transition, IR drop and power figures of C0 and C1 stand
-in the README's table of release 1.3, from the sign-off of C0 (run r23)
-and of C1 (run r24).
+In run r30 C0's tie nets routed clean at the tenth attempt, after 57 sites
+had been taken out, and C1's changed nets at the first. Sign-off's
+``nets_rerouted`` must equal the C0 and C1 counts of the table. The
+setup, hold, transition, IR drop and power figures of C0 and C1 stand in
+the README's table of section 1.
 
 7. The D0 stepping
 ==================
@@ -277,15 +282,14 @@ order equal A0's, and ``make views`` writes its views into
 unless they do.
 
 D0 adds 20 clock gates, ICGs with their test enable on ``scan_en``, so
-that 40 gates clock 7,816 of the 11,960 flip-flops and the eight SRAM
+that 40 gates clock 7,816 of the 11,969 flip-flops and the eight SRAM
 clocks (specification, section 15). Each SRAM's clock pin is gated by the
 bank's ``enable_q``, the register that drives its ``ce_in``, so the macro
 sees a clock edge only in the cycles in which it is accessed. In shift mode
 every gate is open. A top that models the SRAM with a view of its own must
 accept a macro clock that stops while ``ce_in`` is low.
 
-On the workload D0 draws 65.4 mW at TT against C1's 88.0 mW (runs r27 and
-r28). Of the saving, 17.8 mW is the clock pins of the eight macros, which
+On the workload D0 draws 65.6 mW at TT against C1's 88.0 mW (run r30). Of the saving, 17.8 mW is the clock pins of the eight macros, which
 the kit's SRAM view charges 1.345 pJ on every edge, enabled or not. A
 compiled SRAM's view conditions most of its clock energy on the enable,
 so on a real memory the gate would save mainly the clock feed, its buffers
@@ -299,17 +303,18 @@ writes it again as ``build/d0/flow/spares.txt``, which D0's sign-off
 compares. A later metal change on D0 takes its spares as section 6 gives
 for C0.
 
-The figures of D0 beside B0's and C1's are given in the table below.
+The figures of D0 beside B0's and C1's are given in the table below, from
+run r30.
 
 =============================  ============  ============  ============
-Figure                         B0 (r14)      C1 (r24)      D0 (r28)
+Figure                         B0            C1            D0
 =============================  ============  ============  ============
-Setup at SS                    +37.2 ps      +37.2 ps      +19.4 ps
-Hold at FF                     +1.3 ps       +1.3 ps       +4.3 ps
-Port skew at SS                13.6 ps       13.6 ps       14.5 ps
-Clock latency at SS            --            --            364.2 ps
-Power on the workload, TT      88.0 mW       88.0 mW       65.4 mW
-Utilization, routed            56.24%        56.37%        55.53%
+Setup at SS                    +18.1 ps      +18.1 ps      +25.2 ps
+Hold at FF                     +4.2 ps       +4.2 ps       +3.4 ps
+Port skew at SS                13.4 ps       13.4 ps       29.6 ps
+Clock latency at SS            333.6 ps      333.6 ps      352.3 ps
+Power on the workload, TT      88.0 mW       88.0 mW       65.6 mW
+Utilization, routed            56.14%        56.28%        55.72%
 =============================  ============  ============  ============
 
 8. Limits of the figures
@@ -317,7 +322,9 @@ Utilization, routed            56.24%        56.37%        55.53%
 
 Paths that touch the SRAM are estimates, because the macro has a typical
 timing view only. The DRC deck of sign-off ran on 80 of the die's 400
-windows in each whole run. Twenty-two draws on each revision (run r15)
-checked 300 of them on A0 and 299 on B0, holding 95.3% and 95.2% of the
-signal wiring, and the other windows were not checked. ASAP7 has no LVS deck here, so LVS traced
-metal and vias to the cells' pins without extracting devices.
+windows in each whole run. Twenty-two draws on release 1.1's A0 and B0
+(run r15) checked 300 and 299 of them, holding 95.3% and 95.2% of the
+signal wiring. They were not repeated on the layouts of run r30, each of
+which was checked on the 80 windows of its own whole run only. ASAP7 has
+no LVS deck here, so LVS traced metal and vias to the cells' pins without
+extracting devices.

@@ -124,9 +124,14 @@ those already sent. Literal bytes may be sent early, but never cross
 
 Early literal bytes are limited by the literal buffer of four beats. At most
 four LIT beats may hold bytes for records of a SEQ beat that has not yet been
-sent, counting a beat that also holds bytes of earlier records. The sender
-must keep to this limit, because a fifth such beat is never accepted and
-``s_axis_tready`` then stays low until reset.
+sent, counting a beat that also holds bytes of earlier records. When the
+buffer holds four beats and every record parsed so far has run, no parsed
+record takes their remaining bytes. In a packet that keeps to the limit, a
+further LIT beat can then hold only excess bytes, and so can every later
+literal byte of the packet. The block accepts and discards that beat and
+every later LIT beat of the packet, and counts their bytes as excess
+(section 4.4). A fifth early beat, sent against the limit, is discarded in
+the same way, so the record that needs its bytes is short.
 
 3.4 Configuration commands
 --------------------------
@@ -192,7 +197,8 @@ Each egress beat is one 16-byte line of one stream's output, aligned to its
 output position: lane ``i`` of the beat for line ``k`` holds output byte
 ``16k + i``. ``m_axis_tkeep`` marks the bytes that the beat delivers for the
 first time. Bytes outside ``m_axis_tkeep`` hold the line's earlier bytes or
-zero. A line leaves as soon as its 16th byte is produced. A line that a
+zero, and an empty beat holds zero or the stream's line just completed. A
+line leaves as soon as its 16th byte is produced. A line that a
 packet's output leaves incomplete leaves at the end of the packet with its
 new bytes marked, and its remaining bytes leave in a later beat of the same
 stream, again with only the new bytes marked.
@@ -200,7 +206,8 @@ stream, again with only the new bytes marked.
 The last beat of each packet's output carries ``m_axis_tlast``. This is the
 beat that holds the packet's last byte when the record that writes it is
 known to be the packet's last at the time, which is when the record is the
-last valid record of its SEQ beat and either
+last record of its SEQ beat in a valid place (section 3.2), whatever its
+offset, and either
 
 * that SEQ beat carries ``s_axis_tlast``, or
 * ``litlen`` is above zero and the record's last literal byte is the last
@@ -316,14 +323,20 @@ the step completes a line or ends the packet, with no bank conflict and
 beat issues once they have arrived. A record that waits behind earlier
 records is accepted when it is taken, and its first beat leaves 6 cycles
 after that. The engine produces one beat a cycle while no two accesses share
-a bank, and at least 0.9 beats a cycle on the sustained workload.
+a bank and no record's output ends inside a line. A record whose output ends
+inside a line costs one more step, unless the next record's literals fill
+that line (Rowlock-DCMP specification, section 5.1). On the sustained
+workload the engine produces at least 0.9 beats a cycle.
 
 The ingress holds up to two accepted beats ahead of the parser, in the
 ingress register and a skid register. ``s_axis_tready`` is low during reset
 and while both hold a beat. This happens when the older beat waits, because
 the sequence queue (four entries) or the literal buffer (four beats) is
 full, because a LOAD or OPEN waits for a CLOSE, or because dictionary data
-waits for room in a write buffer. ``s_axis_tready`` can therefore stay high
+waits for room in a write buffer. A CFG or DICT beat inside a data packet
+also waits while three earlier such beats of the packet have not yet given
+their ``BAD_BEAT``, and the beat that ends a data packet waits until all of
+them have. ``s_axis_tready`` can therefore stay high
 for one beat after such a wait begins. A beat offered while it is high is
 accepted and held, so the order and outcome of the beats do not change.
 
@@ -379,7 +392,7 @@ opened the stream, as it stands when the CLOSE is parsed.
 Revision                               ``evt_slot`` of ``CLOSE_OK``
 =====================================  ====================================
 A0, B0, the 1.3 GHz grade and C0       0
-C1                                     Slot that the stream was bound to
+C1 and D0                              Slot that the stream was bound to
 =====================================  ====================================
 
 7. Reset
@@ -391,7 +404,11 @@ resets all other logic synchronously. The block therefore leaves reset on the
 third rising edge of ``clk`` after ``rst_n`` rises, and ``s_axis_tready`` is
 high in the cycle that follows that edge. While the
 synchronized reset is asserted, ``s_axis_tready``, ``m_axis_tvalid`` and
-``evt_valid`` are low, so no transfer takes place. Reset clears the slot
+``evt_valid`` are low, so no transfer takes place. After ``rst_n`` falls,
+``s_axis_tready`` is low from the first rising edge of ``clk``, and
+``m_axis_tvalid`` and ``evt_valid`` from the second. A transfer at those
+edges still takes place, and an egress beat or event given then is
+correct. Reset clears the slot
 table and every stream context, so dictionaries must be loaded again. Beats
 and events in flight are lost. The banks keep their content but are never
 read before being written again.

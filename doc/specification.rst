@@ -63,7 +63,8 @@ synthesis (run r01) and for a copy with the parameter set to 4.
 ===============  ==========  ==========  ============  ==========
 
 The count at 8 lies 56 cells above the 50,000 planned and the count at 4
-lies 879 below, so the RTL is built at 8.
+lies 879 below, so the RTL is built at 8. The RTL as built synthesizes to
+48,733 cells with 11,969 flip-flops (run r30).
 
 2. Units
 ========
@@ -348,15 +349,16 @@ Each stream keeps a mask of the lanes produced but not yet sent. The end of
 a packet is a flag on its last SEQ entry. A separate END entry is queued only
 for a packet without a SEQ beat, for a packet in which an event entry
 follows the last SEQ entry, and for a packet whose ``s_axis_tlast`` beat is
-a beat of the wrong kind.
+a beat of the wrong kind. Each entry also carries a flag that the packet's
+literal beats were discarded as excess (section 5.9).
 
 The last step of a packet's last record carries ``m_axis_tlast`` when the
 record is known to be the packet's last, by the rule of the interface
 specification, section 4.3, and no literal byte of the packet is left.
 Otherwise the scheduler runs the packet end as an END step. It closes the
 packet with the incomplete line's new bytes, or with an empty beat, and
-``m_axis_tlast``, and gives ``LIT_EXCESS`` when literal bytes are left. This
-also closes a packet whose last record is refused. A short record closes its
+``m_axis_tlast``, and gives ``LIT_EXCESS`` when literal bytes are left or
+were discarded. This also closes a packet whose last record is refused. A short record closes its
 packet in its own step. A packet that produced no byte sends no beat.
 
 5.8 Configuration and events
@@ -386,6 +388,17 @@ a stream that is not open, and a beat of the wrong kind, are queued as event
 entries. Events ride on steps and leave from the stage after the grant,
 through the event output register, one per cycle in queue order.
 
+A CFG or DICT beat inside a data packet whose last SEQ entry is still open
+is counted instead, because that entry holds the queue until a later beat
+of the packet closes it, and queued event entries behind it could fill the
+queue and stop parse. The count (two bits) gives its ``BAD_BEAT`` events
+as steps of their own whenever the scheduler stands at that entry and has
+no other step to issue, which the interface specification allows, since
+the order of a ``BAD_BEAT`` against the record events of its packet is
+free. A fourth such beat waits while the count is full, and the beat that
+ends the packet waits until the count is empty, so the events leave ahead
+of every event of a later packet.
+
 5.9 Literals
 ------------
 
@@ -398,9 +411,21 @@ full. A record that finds fewer bytes than its ``litlen`` under a closed
 limit is short, and leftover bytes at the end of a packet are excess, both
 as the interface specification, section 4.4, defines them. Literal bytes do
 not cross ``s_axis_tlast``, so a packet's bytes cannot hold buffer entries
-that a later packet needs. Within a packet, LIT beats sent ahead of the SEQ
-beat that takes their bytes can fill the buffer and stop parse until reset,
-which the interface specification, section 3.3, forbids.
+that a later packet needs.
+
+Within a packet, the buffer can fill with bytes that no parsed record takes:
+excess bytes, bytes that a dropped packet would have taken after a short
+record, or early bytes for a later SEQ beat. Their entries would be freed
+only at the packet's end, which a later beat brings. Parse therefore
+discards a LIT beat, and every later LIT beat of its packet, when the
+buffer is full and the scheduler has nothing to run until the queue
+changes, with every release of an entry already applied. The scheduler
+registers that state, and parse uses it only when no entry was queued or
+closed in the cycle before. In a packet that keeps to the limit of the
+interface specification, section 3.3, such a beat holds only excess bytes.
+The entry that ends the packet then carries the excess flag of section 5.7,
+and the beat that carries ``s_axis_tlast`` no longer marks the last literal
+byte of a record.
 
 A step reads its literal bytes in stage 5 as a 16-byte run, from one entry,
 or from two adjacent entries when the first holds 32 bytes.
@@ -588,8 +613,9 @@ the whole 3%.
 The sustained workload runs eight streams, which send packets of 16 sequences
 in turn. Literal runs are 0 to 15 bytes and matches 16 to 160 bytes. Of the
 offsets, 10% are under 32 bytes, 60% from 32 bytes to 2 KB and 30% reach into
-the dictionary. One dictionary load is made every 64 packets, into a slot
-that no stream uses, and no stream reaches output byte 65,535, beyond which
+the dictionary. Each SEQ beat holds four records and is followed by their
+LIT beats, and the packet's last beat carries ``s_axis_tlast``. One
+dictionary load is made every 64 packets, into a slot that no stream uses, and no stream reaches output byte 65,535, beyond which
 no offset reaches the dictionary. The workload run of the testbench prints
 ``FIGURE beats_per_kcycle N``, the egress bytes divided by 16 per 1,000
 cycles from the first to the last beat, which must be at least 900.
@@ -678,9 +704,11 @@ Sequence queue        4 entries    An entry is held from parse until its
                                    so the next record is taken without a
                                    bubble. Two more hold the event, command
                                    and END entries that can stand between
-                                   them. The skid register takes the beat
-                                   that arrives after parse stops, so no
-                                   entry is kept for it.
+                                   them. Beats of the wrong kind behind an
+                                   open SEQ entry are counted and take no
+                                   entry (section 5.8). The skid register
+                                   takes the beat that arrives after parse
+                                   stops, so no entry is kept for it.
 Literal buffer        4 beats      Two beats hold 64 bytes, more than the
                                    60 literal bytes of a four-record beat
                                    of the workload. Two more let the next
@@ -719,26 +747,32 @@ Latency               8 cycles     Section 3. Counted from the handshake,
 10.2 Flip-flop count
 --------------------
 
-The flip-flops of the synthesized netlist at eight streams (section 1.2) are
-grouped in the table below. The 11,730 make about 1,470 per scan chain.
+The flip-flops of the netlist synthesized from the RTL as built, at eight
+streams, are grouped by register name in the table below (run r30). Apart
+from the two synchronizer stages, the 11,969 flip-flops make eight scan
+chains, one of 1,495 and seven of 1,496.
 
 =========================  ===============  ===============================
 Storage                    Flip-flops       Content
 =========================  ===============  ===============================
 Ingress and skid register  591              2 x 294, valid and ready
-Sequence queue             1,318            4 x 314, limits and pointers
+Sequence queue             1,322            4 x 314, limits, pointers,
+                                            closed, end and excess flags
 Literal buffer             1,062            4 x 256, counts and pointers
 Dictionary register        266              256 data, bank pair and word
-Parser state and tables    123              packet state, slot and stream
-                                            tables, CLOSE count
-Scheduler                  539              record, step and grant
+Parser state and tables    127              packet state, stray-beat
+                                            count, slot and stream tables,
+                                            CLOSE count
+Scheduler                  540              record, step and grant
                                             registers, 8 x 17 positions,
                                             credits
 Stream contexts            2,176            8 x (2 x 128 + 16)
 Bank input registers       1,104            8 x 138
-Write buffers              2,192            8 x (2 x 136 + 2)
-Stage 5 to 8 registers     1,004            masks, indices, source and
-                                            literal lines, completed line
+Write buffers              2,248            8 x (2 x 136 + 9), lines,
+                                            words, pointers and picks
+Stage 5 to 8 registers     1,178            masks, indices, source and
+                                            literal lines, context selects,
+                                            completed line
 Egress                     1,352            9 x 148, pointers, events
 Reset synchronizer         3                two stages, release register
 =========================  ===============  ===============================
@@ -1280,56 +1314,68 @@ No tool computes the patch. Each slot bit's register input also holds the
 queue's enable and room logic and the step load of the bank-grant loop,
 and a comparison of cones by register name gives hundreds of gates. The
 patch is therefore designed at C0's nets, whose names are those of the
-synthesized netlist (it rebuilds byte for byte). Each net was found by
-its function on random register states. The nets are given in the table
+synthesized netlist (it rebuilds byte for byte). The bound slot was found
+by its function on random register states, the pushed entry's slot as the
+input that the four queue entries' registers share, the inputs of the two
+gates that give the pushed kind bits, and the scheduler's nets at the step
+register's slot and ``close_done`` inputs. The nets are given in the table
 below.
 
 =======================  ============  ======================================
 Role                     C0 net        Function
 =======================  ============  ======================================
-``kind1_n``              ``_019485_``  Pushed entry's kind, bit 1 inverted
-``kind0_n``              ``_019483_``  Pushed entry's kind, bit 0 inverted
-``entry_slot0``, ``1``   ``_019468_``  Pushed entry's slot, to the four queue
-                         ``_019471_``  entries
-``bound_slot0``, ``1``   ``_049448_``  ``stream_slot[cfg_tid]`` in
-                         ``_049443_``  ``dcmp_dict``
-``close_load``           ``_015801_``  Term that loads ``close_done`` into
-                                       the step register
-``item_slot0``, ``1``    ``_015810_``  ``item_q.slot``
-                         ``_015812_``
-``step_slot0``, ``1``    ``_015811_``  Slot inputs of the step register
-                         ``_015813_``  (``step_q[1]``, ``step_q[2]``)
+``kind_x``               ``_014346_``  Pushed entry's kind: kind[1] is x
+                                       and b1, or b
+``kind_b1``              ``_016776_``  b1 of kind[1]
+``kind_a2n``             ``_014354_``  kind[0] is x and not a2n, or b
+``kind_b``               ``_021403_``  b of both kind bits
+``entry_slot0``, ``1``   ``_021391_``  Pushed entry's slot, to the four queue
+                         ``_021395_``  entries
+``bound_slot0``, ``1``   ``_016766_``  ``stream_slot[cfg_tid]``
+                         ``_016753_``
+``close_item``           ``_016642_``  Item is a CLOSE, the first factor of
+                                       the term that loads ``close_done``
+``close_fire``           ``_015691_``  The step loads, its second factor
+``item_slot0``, ``1``    ``_016645_``  ``item_q.slot``
+                         ``_016647_``
+``step_slot0``, ``1``    ``_016646_``  Slot inputs of the step register
+                         ``_016648_``  (``step_q[1]``, ``step_q[2]``)
 =======================  ============  ======================================
 
-Of the five entry kinds, only CLOSE has kind[1] set and kind[0] clear. A
-NAND2 with its inputs joined inverts ``kind0_n``, and a NOR2 gives the
-CLOSE decode. The slot of every other kind is 0 at a CLOSE, so an AO21
-per slot bit ORs the bound slot into the pushed entry's slot under that
-decode. At issue the step's slot is 0 whenever ``close_done`` loads, so an
-AO21 per slot bit ORs the item's slot into the step register's slot input
-under that term. The gates are given in the table below, each on the
-nearest free spare of its cell (``flow/settings/c1_patch.tcl``).
+Of the five entry kinds, only CLOSE has kind[1] set and kind[0] clear,
+which is x and b1 and a2n and not b. A NAND4 with ``kind_a2n`` on two pins
+gives the first three terms inverted, and a NOR2 with ``kind_b`` gives the
+CLOSE decode. The kind[0] net itself is not taken, because its AOI21x1
+driver reached 117 ps against 110 ps with the patch's wire on it. The slot
+of every other kind is 0 at a CLOSE, so an AO21 per slot bit ORs the
+bound slot into the pushed entry's slot under that decode. The term that
+loads ``close_done`` is the AND of two nets, which a NAND2 and a NOR2 with
+its inputs joined form. At issue the step's slot is 0 whenever ``close_done`` loads, so an AO21 per slot
+bit ORs the item's slot into the step register's slot input under that
+term. The gates are given in the table below, each on the nearest free
+spare of its cell (``flow/settings/c1_patch.tcl``).
 
 ==================  ==================  =========  ===============================  ==============================
 Gate                Spare               Cell       Output                           Loads taken over
 ==================  ==================  =========  ===============================  ==============================
-``c1_kind0``        ``spare_01_nand2``  NAND2x1    kind[0]                          none
-``c1_close``        ``spare_01_nor2``   NOR2x1     kind[1] and not kind[0]          none
-``c1_entry_slot0``  ``spare_01_ao21a``  AO21x1     entry slot[0] or (CLOSE and      ``_019468_`` at four queue
+``c1_close_n``      ``spare_09_nand4``  NAND4xp75  not (x and b1 and a2n)           none
+``c1_close``        ``spare_09_nor2``   NOR2x1     CLOSE decode                     none
+``c1_entry_slot0``  ``spare_09_ao21a``  AO21x1     entry slot[0] or (CLOSE and      ``_021391_`` at four queue
                                                    bound slot[0])                   entries
-``c1_entry_slot1``  ``spare_01_ao21b``  AO21x1     entry slot[1] or (CLOSE and      ``_019471_`` at four queue
+``c1_entry_slot1``  ``spare_09_ao21b``  AO21x1     entry slot[1] or (CLOSE and      ``_021395_`` at four queue
                                                    bound slot[1])                   entries
-``c1_step_slot0``   ``spare_07_ao21b``  AO21x1     step slot[0] or (``close_load``  ``_015811_`` at
+``c1_load_n``       ``spare_07_nand2``  NAND2x1    not ``close_load``               none
+``c1_load``         ``spare_07_nor2``   NOR2x1     ``close_load``                   none
+``c1_step_slot0``   ``spare_08_ao21a``  AO21x1     step slot[0] or (``close_load``  ``_016646_`` at
                                                    and item slot[0])                ``u_sched.step_q[1]``
-``c1_step_slot1``   ``spare_07_ao21a``  AO21x1     step slot[1] or (``close_load``  ``_015813_`` at
+``c1_step_slot1``   ``spare_08_ao21b``  AO21x1     step slot[1] or (``close_load``  ``_016648_`` at
                                                    and item slot[1])                ``u_sched.step_q[2]``
 ==================  ==================  =========  ===============================  ==============================
 
-The patch uses 6 spares, cuts 4 nets, makes 6 and reroutes 20: the 11
-C0 nets of the table above, the 6 new nets and the 3 tie nets that the
-used spares leave (``spare_01_tie_lo``, ``spare_01_tie_hi``,
-``spare_07_tie_hi``). ``flow/c1_patch.tcl`` writes them to the change
-list, committed as ``eco/c1_changes.txt``.
+The patch uses 8 spares, cuts 4 nets, makes 8 and reroutes 27: the 14
+C0 nets of the table above, the 8 new nets and the 5 tie nets that the
+used spares leave. ``flow/c1_patch.tcl`` writes them to the change list,
+committed as ``eco/c1_changes.txt``.
 
 Each attempt of ``make c1`` proves the patched netlist equivalent to C1's
 synthesized netlist before any routing, and stops if it is not proved.
@@ -1389,7 +1435,7 @@ The check counts no fillers, so the removed fillers need no ``except``
 entry, and an entry that matches nothing fails the check. Each spare flop
 counts as an added register in ``logic`` and as an added sink in
 ``clock_tree``, so the flops stand under ``except``. Sign-off's
-``nets_rerouted`` must be 60 for C0, the tie nets, and 20 for C1, the nets
+``nets_rerouted`` must be 60 for C0, the tie nets, and 27 for C1, the nets
 of the change list.
 
 C0's sign-off checks the equivalence of its netlist, spares included,
@@ -1458,7 +1504,7 @@ Gate                                   Count  Enable                            
 =====================================  =====  ====================================  ==========  ==========  ===========
 
 The 20 new gates bring the block to 40, and the flip-flops on gated clocks
-from 5,376 to 7,816 of 11,960. The ICG cells are named after their wrapper
+from 5,376 to 7,816 of 11,969. The ICG cells are named after their wrapper
 instance with ``.u_icg`` added (``g_bank[3].u_bank.u_ram_gate.u_icg``).
 The FIFO takes no beat on the workload, since every beat there goes
 straight to the output register, so its gates save the clock power of all
@@ -1493,16 +1539,16 @@ as the 1.3 GHz grade's constraints do. Each bank's gate stands at an early
 tap of the tree, where the port's budget of 300 ps left its test enable
 115 ps short in the flow's timing (run r28), while sign-off holds
 ``scan_en`` constant in both modes. The synthesized netlists of C1 and D0
-are compared in the table below.
+with the ingress mend are compared in the table below (run r30).
 
 ============================  ============  ============
 Figure                        C1            D0
 ============================  ============  ============
 Constraints                   A0's          D0's flow
-Cells                         48,674        44,810
-Registers                     11,960        11,960
+Cells                         48,505        45,461
+Registers                     11,969        11,969
 Clock gates                   20            40
-Cell area                     18,323 um2    17,993 um2
+Cell area                     18,317 um2    18,017 um2
 ============================  ============  ============
 
 15.3 Mutants of the gate enables
