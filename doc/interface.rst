@@ -324,9 +324,11 @@ beat issues once they have arrived. A record that waits behind earlier
 records is accepted when it is taken, and its first beat leaves 6 cycles
 after that. The engine produces one beat a cycle while no two accesses share
 a bank and no record's output ends inside a line. A record whose output ends
-inside a line costs one more step, unless the next record's literals fill
-that line (Rowlock-DCMP specification, section 5.1). On the sustained
-workload the engine produces at least 0.9 beats a cycle.
+inside a line costs one more step, unless its match ends in that line and
+the step takes enough of the next record's literals to fill it, which
+happens only under the conditions of the Rowlock-DCMP specification,
+section 5.1. On the sustained workload the engine produces at least 0.9
+beats a cycle.
 
 The ingress holds up to two accepted beats ahead of the parser, in the
 ingress register and a skid register. ``s_axis_tready`` is low during reset
