@@ -9,6 +9,12 @@ EQ  ?= eqcheck
 
 PNR_BATCH ?= $(PNR) -no_splash -exit
 
+# Options of laypnr's own that a grade or revision of the layout takes, in
+# a folder of the same name as its flow settings (grade_1300, ...), read by
+# the flow after those
+PNR_SETTINGS_DIR := tools/layout
+export PNR_SETTINGS := $(abspath $(PNR_SETTINGS_DIR))
+
 BUILD   ?= build
 SYN_DIR ?= $(BUILD)/syn
 LIB_DIR ?= $(SYN_DIR)/lib
