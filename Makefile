@@ -54,7 +54,8 @@ SDC_FUNC    := constraints/func_b0.sdc
 SDC_SHIFT   := constraints/shift_b0.sdc
 SDC_FLOW    := constraints/flow_$(REVISION).sdc
 SDC_FILES   := $(filter-out $(foreach grade,$(GRADES),%_$(grade).sdc) $(foreach revision,$(filter-out $(REVISION),$(REVISIONS)),%_$(revision).sdc),$(wildcard constraints/*.sdc))
-GRADE_SETTINGS = $(wildcard flow/settings/revision_$(REVISION)/common.tcl flow/settings/revision_$(REVISION)/$(1).tcl)
+GRADE_SETTINGS = $(wildcard flow/settings/revision_$(REVISION)/common.tcl flow/settings/revision_$(REVISION)/$(1).tcl \
+  $(PNR_SETTINGS_DIR)/revision_$(REVISION)/common.tcl $(PNR_SETTINGS_DIR)/revision_$(REVISION)/$(1).tcl)
 REVISION_CTS_INPUTS := flow/place_spares.tcl flow/settings/spares.tcl
 export FLOW_REVISION := $(REVISION)
 else ifeq ($(GRADE),)
@@ -70,7 +71,8 @@ SDC_FUNC    := constraints/func_$(GRADE).sdc
 SDC_SHIFT   := constraints/shift_$(GRADE).sdc
 SDC_FLOW    := constraints/flow_$(GRADE).sdc
 SDC_FILES   := $(SYN_SDC_FILES)
-GRADE_SETTINGS = $(wildcard flow/settings/grade_$(GRADE)/common.tcl flow/settings/grade_$(GRADE)/$(1).tcl)
+GRADE_SETTINGS = $(wildcard flow/settings/grade_$(GRADE)/common.tcl flow/settings/grade_$(GRADE)/$(1).tcl \
+  $(PNR_SETTINGS_DIR)/grade_$(GRADE)/common.tcl $(PNR_SETTINGS_DIR)/grade_$(GRADE)/$(1).tcl)
 export FLOW_GRADE := $(GRADE)
 endif
 NETLIST     := $(SYN_DIR)/dcmp.v

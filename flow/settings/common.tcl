@@ -147,7 +147,8 @@ proc read_constraints {sdc_file} {
 # wire-free arrivals, while sign-off picks with its extracted wires. A
 # revision may set port_reference_with_parasitics to have the constraints
 # read again each time parasitics are estimated or extracted, so that the
-# pick sees the wires. A0 and the grade keep the pick as released.
+# pick sees the wires. A0 and the grade keep the pick from wire-free
+# arrivals.
 proc refresh_port_reference {} {
   if {![info exists ::port_reference_with_parasitics] || !$::port_reference_with_parasitics} {
     return
@@ -190,9 +191,16 @@ proc end_sizing_limit {} {
   }
 }
 
+# A grade may give setup repair options of its own (setup_repair_options,
+# a list of repair_timing's options), which a stage's settings set for that
+# stage alone. A0 sets none, and its repair runs as it stands.
 proc repair_setup {} {
   begin_sizing_limit
-  repair_timing -setup
+  set options {}
+  if {[info exists ::setup_repair_options]} {
+    set options $::setup_repair_options
+  }
+  repair_timing -setup {*}$options
   if {[info exists ::sizing_max_transition]} {
     end_sizing_limit
     repair_design -slew_margin $::slew_margin
@@ -613,8 +621,10 @@ proc save_stage {name} {
 # A grade of the block (make GRADE=...) keeps its changed settings in a
 # folder of its own, grade_<name>, and a revision laid out from synthesis
 # on (make REVISION=...) in revision_<name>. Each is read after the stage's
-# own settings: its common.tcl first, then the stage's file. A0 sets
-# neither.
+# own settings: its common.tcl first, then the stage's file. Options that
+# belong to the layout tool alone stand in a folder of the same name under
+# the tool's settings (PNR_SETTINGS, which the make include sets), read
+# the same way after these. A0 sets neither.
 set grade_settings_dir [file dirname [info script]]
 
 proc grade_settings {stage} {
@@ -626,10 +636,20 @@ proc grade_settings {stage} {
     if {![file isdirectory $folder]} {
       error "$::env($variable) has no settings folder [file tail $folder]"
     }
-    foreach name [list common $stage] {
-      set file [file join $folder $name.tcl]
-      if {[file exists $file]} {
-        uplevel #0 [list source $file]
+    if {![info exists ::env(PNR_SETTINGS)] || ![file isdirectory $::env(PNR_SETTINGS)]} {
+      error "PNR_SETTINGS does not name the layout tool's settings folder"
+    }
+    set folders [list $folder]
+    set tool_folder [file join $::env(PNR_SETTINGS) $prefix$::env($variable)]
+    if {[file isdirectory $tool_folder]} {
+      lappend folders $tool_folder
+    }
+    foreach folder $folders {
+      foreach name [list common $stage] {
+        set file [file join $folder $name.tcl]
+        if {[file exists $file]} {
+          uplevel #0 [list source $file]
+        }
       }
     }
   }

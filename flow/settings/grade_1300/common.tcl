@@ -31,6 +31,13 @@ set hold_buffer_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7
 # wire-free arrivals at both corners, 3.6 ps later at FF than sign-off's
 # pick. The flow also times on the router's extraction, whose port nets
 # read 8 to 13% heavier and whose clock root reads 7% lighter than the
-# extraction that sign-off runs. The margin stays, so that the grade
-# rebuilds as released.
+# extraction that sign-off runs. The grade keeps the margin and does not
+# take D0's fix, the constraints read again with parasitics: that fix had
+# setup repair spend 183 um2 on the port paths and took the routed layout
+# to 57.08% (run r30).
 set input_hold_margin     6
+
+# Placement and setup repair also give the slack beyond their target to
+# area, and setup repair on global routes changes only the cells of the
+# failing paths. Those are options of the layout tool alone, set in the
+# grade's folder of the tool's settings (tools/layout/grade_1300).
