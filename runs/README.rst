@@ -44,6 +44,7 @@ r27  Power, B0 and C1    --          --       --         --        --   --      
 r28  D0 whole sign-off   +19.4       0        +4.3 (FF)  0         0    9,420   ``r28_d0_signoff.rst``
 r29  Release, all six    +19.4       0        +1.3 (FF)  0         0    --      ``r29_release.rst``
 r30  All six, sign-off   +10.1       0        +3.4 (FF)  0         0    9,647   ``r30_ingress_mend.rst``
+r31  Grade, sign-off     +17.8       0        +4.6 (FF)  0         0    9,719   ``r31_grade_utilization.rst``
 ===  ==================  ==========  =======  =========  ========  ===  ======  ============================
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``dcmp`` rows
@@ -54,6 +55,8 @@ r14, its ``dcmp_1300`` rows with ``signoff run signoff/dcmp_1300.toml
 ``dcmp_c1`` rows with ``--record`` on their configurations in runs r23 and
 r24, and its ``dcmp_d0`` rows with ``--record`` in run r28. Run r30
 wrote the rows of all six configurations again, each with ``--record`` on
-its configuration, after the ingress mend. Its record check holds every
-later whole run to those figures within 2%. It is written anew only by
-running that command again; it is not edited by hand.
+its configuration, after the ingress mend, and run r31 wrote the
+``dcmp_1300`` rows again with ``--record`` on the grade's new layout. Its
+record check holds every later whole run to those figures within 2%. It
+is written anew only by running that command again; it is not edited by
+hand.

@@ -16,19 +16,19 @@ dcmp,timed_endpoints,50458
 dcmp,wire_length_um,910952
 dcmp_1300,bench_beats_per_kcycle,912
 dcmp_1300,bench_first_beat_cycles,8
-dcmp_1300,cell_area_um2,9818.68
+dcmp_1300,cell_area_um2,9719.47
 dcmp_1300,core_area_um2,37498.4
 dcmp_1300,die_area_um2,39235.8
 dcmp_1300,excepted_endpoints,8
 dcmp_1300,exceptions,4
-dcmp_1300,hold_slack_ns,0.006823
+dcmp_1300,hold_slack_ns,0.004551
 dcmp_1300,max_delays_ns,10.769
 dcmp_1300,period_ns,0.769
-dcmp_1300,power_mw,92.5714
-dcmp_1300,setup_slack_ns,0.010099
+dcmp_1300,power_mw,92.2261
+dcmp_1300,setup_slack_ns,0.017758
 dcmp_1300,synth_cells,49341
 dcmp_1300,timed_endpoints,50458
-dcmp_1300,wire_length_um,937677
+dcmp_1300,wire_length_um,937130
 dcmp_b0,bench_beats_per_kcycle,912
 dcmp_b0,bench_first_beat_cycles,8
 dcmp_b0,cell_area_um2,9648.93
