@@ -516,14 +516,16 @@ hold at FF, SRAM inputs included. The test ``close_slot`` of U2 passes on
 C1's RTL, in the run without a mutant of ``make c1_mutants``. H1 to H3 are
 covered by the bench, and H4 by no run.
 
-Three items of the grade stay open. T5 is not met: in run r30 the inputs
-miss their setup target of +20 ps by 9.9 ps, on ``s_axis_tvalid`` into
-``skid_q[271]``. The placement seeds of the grade spread wider than the
+Three items of the grade stay open. T5 is not met: in run r31 the inputs
+miss their setup target of +20 ps by 0.2 ps, on ``s_axis_tvalid`` into
+``skid_q[231]``. The placement seeds of the grade spread wider than the
 aim of about 30 ps, seed 3 lying 46 ps below seed 1 (run r17). G1 stays
 open in the grade's flow, which keeps its -6 ps margin: with the fix, the
 grade's port paths drew 183 um2 more of setup repair and its layout went
-further over the utilization band (run r30). The grade's routed layout
-fills 56.59%, 0.09 point over the band. U1 to U5 are covered by the
+over the utilization band, to 57.08% (run r30). The grade's routed layout
+fills 56.33%, inside the band (run r31), since its placement and setup
+repair give spare slack to area and its setup repair on global routes
+changes only the cells of failing paths. U1 to U5 are covered by the
 checks of section 5 and by the sign-off of C0 and C1 (runs r23, r24 and
 r30), where C1's patch now takes eight spares. V1 to V5 are covered by
 D0's checks, its lockstep check and its sign-off (runs r28 and r30), and

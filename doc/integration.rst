@@ -149,7 +149,8 @@ place, is ``eco/b0_changes.txt``, written by the ECO stage.
 ====================
 
 Release 1.2 adds the grade ``dcmp_1300``, at 769 ps, laid out again from
-the mended RTL in run r30. Its die,
+the mended RTL in run r30 and with its flow's present options in run r31.
+Its die,
 pins, pin order and LEF abstract equal A0's (``[frozen]`` in its sign-off
 and the comparison of ``make views``), so a top can take it in place of
 A0 or B0 without a floorplan change. ``make views`` writes its views into
@@ -157,13 +158,14 @@ A0 or B0 without a floorplan change. ``make views`` writes its views into
 from ``func_1300.sdc`` one corner a session, and the SDC of each mode from
 ``func_1300.sdc`` and ``shift_1300.sdc``.
 
-Its models carry the clock tree as A0's do. The tree has 645 buffers and
-inverters to A0's 604 and is deeper: the registers' clock pins are reached
-283.6 to 401.3 ps after the clock port at SS and 168.5 to 235.4 ps at FF,
-against A0's 253.8 to 377.8 ps and 148.6 to 231.9 ps (OpenSTA on
-sign-off's database and SPEF of run r30). The mean arrival at the
-registers that face the ports was 346.9 ps at SS, with a port skew of
-9.1 ps against 38.45 ps allowed. The port budgets stay at 300 ps
+Its models carry the clock tree as A0's do. The tree has 843 buffers and
+inverters to A0's 604 and reaches the registers later: their clock pins
+and the SRAMs' are reached 259.0 to 389.3 ps after the clock port at SS
+and 150.8 to 232.4 ps at FF, against A0's 253.8 to 377.8 ps and 148.6 to
+231.9 ps (OpenSTA on sign-off's database and SPEF, the grade's of run
+r31 and A0's of run r30). The mean arrival at the registers that face
+the ports was 335.3 ps at SS, with a port skew of 12.6 ps against 38.45
+ps allowed. The port budgets stay at 300 ps
 for inputs and 420 ps for outputs, taken against that mean arrival. The
 worst slack of the port paths is given in the table below, with the
 targets that B0's figures left at 769 ps (specification, section 13.2).
@@ -171,19 +173,19 @@ targets that B0's figures left at 769 ps (specification, section 13.2).
 =================  ==================  ==================  ================
 Ports              Setup at SS         Hold at FF          Setup target
 =================  ==================  ==================  ================
-Inputs             +10.1 ps            +20.0 ps            +20 ps
-Outputs            +84.6 ps            +41.3 ps            +24 ps
+Inputs             +19.8 ps            +12.4 ps            +20 ps
+Outputs            +86.0 ps            +36.5 ps            +24 ps
 =================  ==================  ==================  ================
 
-The figures are OpenSTA's on sign-off's database and SPEF of run r30, and
-the inputs' setup equals sign-off's worst setup slack. The worst input
-path runs from ``s_axis_tvalid`` into the ingress skid register
-``skid_q[271]`` and misses the target by 9.9 ps; it is also the grade's
-worst setup path. Hold inside the grade has 6.8 ps of slack at FF with
-10 ps of uncertainty. The static drop was 1.21% on ``VDD`` and 1.26% on
-``VSS``, and the power on the sign-off workload 92.6 mW at TT at 769 ps,
-61.3 mW of it in the SRAM estimate. The grade's routed layout fills
-56.59% of the core, 0.09 point over the band of 55.5 to 56.5%.
+The figures are sign-off's, from its timing reports of run r31. The
+worst input path runs from ``s_axis_tvalid`` into the ingress skid
+register ``skid_q[231]`` and misses the target by 0.2 ps. The grade's
+worst setup path, +17.8 ps, runs from ``u_ingress.lit_count_q[6]`` to
+``u_sched.rd_entry_q[1]``. Hold inside the grade has 4.6 ps of slack at
+FF with 10 ps of uncertainty. The static drop was 1.27% on ``VDD`` and
+1.29% on ``VSS``, and the power on the sign-off workload 92.2 mW at TT at
+769 ps, 61.3 mW of it in the SRAM estimate. The grade's routed layout
+fills 56.33% of the core, inside the band of 55.5 to 56.5%.
 
 6. Revisions C0 and C1
 ======================

@@ -1114,7 +1114,7 @@ measured from placement to routing (``flow/settings/grade_1300/checks.tcl``).
 ------------------
 
 The grade's flow differs from A0's in these settings, each found at
-placement or on the routed layout (runs r17, r18 and r21):
+placement or on the routed layout (runs r17, r18, r21 and r31):
 
 * The flow's constraints give ``scan_en`` the whole period for setup.
   Sign-off holds it constant in both modes, and at 769 ps its budget of
@@ -1130,6 +1130,12 @@ placement or on the routed layout (runs r17, r18 and r21):
   With buffers alone, 3,049 hold buffers took the routed layout to 56.60%,
   over the band (run r18); with the delay cells 2,460 took it to 56.42%
   (run r21).
+* Timing-driven placement and setup repair give the slack beyond their
+  target to area, and setup repair on global routes changes only the
+  cells of the failing paths, where A0's sizes every cell there. Without
+  these the routed layout filled 56.59%, over the band; with them it
+  fills 56.33%, with 2,315 hold buffers (run r31). Both are options of
+  the layout tool alone, kept in ``tools/layout/grade_1300``.
 * Hold repair takes the inputs' minimum delay as -6 ps, where the
   constraints give 0, since the flow's timer read a scan input's hold
   5.4 ps better than sign-off (run r21). Sign-off keeps 0. The cause, a

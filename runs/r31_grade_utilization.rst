@@ -144,3 +144,16 @@ worst hold at FF, +4.6 ps, is on a scan input (``u_stage.line_word[1]``
 to ``u_sched.granted_q[35]``). The tree builder put 811 buffers into the
 tree where it had put 617 before, with 60 ps at the registers against 75
 ps, so the tree now has 843 buffers and inverters.
+
+Other revisions and views
+=========================
+
+A0 built with the flow of 5c943a9 and with the flow of this run gave
+byte for byte equal placed and routed DEF files, since A0 sets none of
+the new options. B0, C0 and C1 are built from A0's routed database, and
+D0 sets none of them either.
+
+The grade's timing models, LEF, SPEF and constraints were written again
+(``make`` of ``build/views/1300/views.done`` and of A0's), and the
+comparison that ``make views`` makes gave the grade's LEF abstract equal
+to A0's and its die area and 477 pins equal to A0's.
