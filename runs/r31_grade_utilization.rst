@@ -23,14 +23,15 @@ the mended flow, as given below.
 Cause
 =====
 
-The band allows 9,951 um2 of cells with taps on the 37,498 um2 core. The
-grade's placed layout held 9,593.7 um2; the clock tree stage took it to
-9,666.5 um2 with 1,384 hold buffers, and the routing stage added 152 um2
-before the detailed route, by the flow's own report at each step:
+The grade's routed layout held 9,986.3 um2 of cells with taps, 35 um2
+over the 9,951 um2 that the band allows on the 37,498 um2 core. Its
+placed layout held 9,593.7 um2. The clock tree stage added 1,384 hold
+buffers, and the routing stage added 152 um2 of cells (taps left out)
+before the detailed route, by the flow's own figures at each step:
 
 =======================================  ==========  =========================
-Step on global routes                    Cells with  Result
-                                         taps, um2
+Step on global routes                    Cells, um2  Result
+                                         (no taps)
 =======================================  ==========  =========================
 Start of the routing stage               9,666.5     --
 Transition repair                        9,699.9     515 buffers, 419 resized
@@ -145,6 +146,38 @@ to ``u_sched.granted_q[35]``). The tree builder put 811 buffers into the
 tree where it had put 617 before, with 60 ps at the registers against 75
 ps, so the tree now has 843 buffers and inverters.
 
+make signoff from a clean checkout
+==================================
+
+``make signoff`` then ran whole in a clean clone of 1061fc2 with an empty
+``build/``, as the failing report had it run, and exited with 0 after
+198 min, with other work on the machine for part of that time. Every
+sign-off run in it passed:
+
+======================================  ===============================================
+Command                                 Verdict
+======================================  ===============================================
+``signoff run signoff/dcmp.toml``       SIGNOFF PASS, 29 passed (N/A lock, frozen,
+                                        antenna, rebuilt, levels)
+``signoff run signoff/dcmp_b0.toml``    SIGNOFF PASS, 31 passed (N/A lock, antenna,
+                                        levels)
+``signoff run signoff/dcmp_1300.toml``  SIGNOFF PASS, 30 passed (N/A lock, antenna,
+                                        rebuilt, levels)
+``signoff run signoff/dcmp_c0.toml``    SIGNOFF PASS, 31 passed (N/A lock, antenna,
+                                        levels)
+``signoff run signoff/dcmp_c1.toml``    SIGNOFF PASS, 31 passed (N/A lock, antenna,
+                                        levels)
+``signoff run signoff/dcmp_d0.toml``    SIGNOFF PASS, 31 passed (N/A lock, antenna,
+                                        levels)
+======================================  ===============================================
+
+The lock is not applicable in that clone, since no locked limits lie
+beside it; the record check compared each run with ``signoff.csv`` and
+passed. The project's own checks of all six layouts passed, with no
+failing line; the routed utilizations were A0 56.14%, B0 56.14%, the
+grade 56.33%, C0 and C1 56.28% and D0 55.72%, and the eight scan-shift
+and three reset simulations passed.
+
 Other revisions and views
 =========================
 
@@ -157,3 +190,16 @@ The grade's timing models, LEF, SPEF and constraints were written again
 (``make`` of ``build/views/1300/views.done`` and of A0's), and the
 comparison that ``make views`` makes gave the grade's LEF abstract equal
 to A0's and its die area and 477 pins equal to A0's.
+
+What failed or was not checked
+==============================
+
+* The grade's inputs have +19.8 ps at SS, 0.2 ps short of T5's +20 ps.
+* The trials were judged by the flow's timer on global routes; only the
+  kept build was routed in detail and signed off.
+* The grade's routed utilization, 0.17 point under the top of the band,
+  comes from one placement seed; the seed spread of run r17 was not
+  measured again.
+* The report's two machines were not available here; ``make signoff`` ran
+  on this machine alone.
+* No ``--release`` run was made of this state.
